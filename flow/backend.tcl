@@ -6,7 +6,7 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 
 # Hold margin for repair at both corners, in ns
-set hold_margin 0.05
+set hold_margin 0.08
 
 # Slow and fast views of the cells and the SRAMs
 # The kit ships the SRAMs' fast view at -55 C, the nearest to the cells' -40 C corner.

@@ -9,14 +9,65 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Scan enable tree
+# Scan enable and test mode trees
 # The placed database can reach this stage with scan_en on one port buffer and every scan flop as its load,
-# which also stalls antenna repair on that one net. Repair passes over nets under case analysis, so the
-# enable is freed while its tree is built.
-unset_case_analysis [get_ports scan_en]
+# which also stalls antenna repair on that one net, and test_mode reaches every clock gate and mux from one
+# driver. Repair passes over nets under case analysis, so both are freed while their trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -max_utilization 80
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# Clock gates at their groups' centres
+# Each gate goes to the centre of the registers that it clocks, where the tree builder puts its root buffer,
+# so that the gate's weak output drives a short wire.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+foreach gate $gates {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  [sta::sta_to_db_inst $gate] setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+detailed_placement
+
+# Gate trunk
+# The root gates join core_clk through a trunk of their own, so that they are not as deep as the free
+# registers' leaves, and the free registers get a tree of their own beside it. buf_4 keeps the builder from
+# taking the two nets as already buffered; both buffers become buf_16 after the tree.
+set root_gates {}
+foreach gate $gates {
+  if {[string match u_cg_* [get_full_name $gate]]} { lappend root_gates $gate }
+}
+set core_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects \
+  [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]] -filter "direction == output"]]
+set gate_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach gate $root_gates {
+  lappend gate_pins [get_pins [get_full_name $gate]/CLK]
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $gate_pins -buffer_name clock_gate_root -net_name clock_gate_trunk \
+  -location [list [expr {$sum_x / [llength $root_gates] / $dbu}] [expr {$sum_y / [llength $root_gates] / $dbu}]]
+set free_pins [get_pins -of_objects $core_net -filter "direction == input"]
+set free_pins [lsearch -all -inline -not -glob [lmap pin $free_pins {get_full_name $pin}] clock_gate_root*]
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $free_pins] -buffer_name clock_free_root \
+  -net_name clock_free_trunk -location [list $centre_x $centre_y]
+detailed_placement
 estimate_parasitics -placement
 
 # Clock trees
@@ -39,10 +90,9 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
-# Clock port buffers
-# The tree builder leaves the port buffers alone, and a buf_4 at the west pin is slow to drive the trunk.
-set block [ord::get_db_block]
-set port_buffers {}
+# Clock port and trunk buffers
+# The tree builder leaves these alone, and a buf_4 is slow to drive a trunk.
+set port_buffers [lmap cell [get_cells {clock_gate_root* clock_free_root*}] {get_full_name $cell}]
 foreach port {core_clk up_rx_clk dn1_rx_clk dn2_rx_clk dn3_rx_clk apb_pclk} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -50,6 +100,64 @@ foreach port {core_clk up_rx_clk dn1_rx_clk dn2_rx_clk dn3_rx_clk apb_pclk} {
   }
 }
 foreach name $port_buffers { replace_cell [get_cells $name] sg13g2_buf_16 }
+puts "buf_16 at [join $port_buffers {, }]"
+estimate_parasitics -placement
+
+# Clock gates beside their roots
+# The builder puts each gated tree's root buffer at the middle of the tree, which can lie hundreds of microns
+# from the gate, and the gate's weak output then takes 0.6 ns. Each gate moves next to its root buffer.
+foreach gate $gates {
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set loads {}
+  foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+  $gate_inst setLocation {*}[[lindex $loads 0] getLocation]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Clock net fanout
+# Liberty's fanout limit of 8 binds the tree too, but the builder can give a gated tree's root more loads
+# than that. Such a net gets a buf_8 for each group of at most eight loads, grouped by position.
+proc split_clock_net {net} {
+  global dbu
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set per_group [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $per_group} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [lrange $loads $first [expr {$first + $per_group - 1}]] {
+      lassign $load x y inst pin
+      lappend pins [get_pins [$inst getName]/$pin]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  }
+  puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads > 8} { split_clock_net $net }
+}
 estimate_parasitics -placement
 
 # Skew balance
@@ -58,10 +166,10 @@ estimate_parasitics -placement
 # sinks of their clock, over a few passes with timing updated in between. A leaf buffer that drives only sinks
 # gets its delay at its input, so the sinks keep its slew. A sink on a net that also feeds the tree further
 # down gets its own delay cell, because delay ahead of that driver would move the later sinks as well.
-# Clock gates count as registers, but their trees follow them, so they are no sinks here. In this mode core_clk
-# also reaches the receive and APB registers through the clock muxes, and their arrival is then the later of
-# the two clocks', so only core_clk's own registers and the SRAMs are balanced. The receive and APB trees keep
-# the builder's balance.
+# Clock gates count as registers, but their trees follow them, so they are no sinks here. all_registers also
+# lists the receive and APB registers under core_clk, through the clock muxes, so core_clk's sinks leave out
+# every register that another clock reaches. Each receive and APB tree is balanced against its own latest
+# sinks, because the ungated branch ahead of its gate is otherwise early.
 set clock_count [dict create]
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] { dict incr clock_count [get_full_name $pin] }
@@ -70,8 +178,9 @@ foreach clock [all_clocks] {
 proc sink_pins {clock} {
   global clock_count
   set pins {}
+  set core [expr {[get_name $clock] eq "core_clk"}]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[dict get $clock_count [get_full_name $pin]] > 1} continue
+    if {$core && [dict get $clock_count [get_full_name $pin]] > 1} continue
     if {[string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend pins $pin
   }
@@ -129,7 +238,7 @@ proc delay_cell {need} {
 # The target is set once, at the 98th percentile of the sinks, so a few late lockup latches
 # don't set it and a delay cell that comes out longer than listed moves no other sink.
 set targets [dict create]
-foreach clock [get_clocks core_clk] {
+foreach clock [all_clocks] {
   set arrivals {}
   foreach pin [sink_pins $clock] { lappend arrivals [get_property $pin arrival_max_rise] }
   if {![llength $arrivals]} continue
@@ -139,7 +248,6 @@ foreach clock [get_clocks core_clk] {
     [lindex $arrivals 0] [dict get $targets [get_name $clock]]]
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set inserted 0
@@ -183,7 +291,9 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 
 # Timing repair
+# Extracted wires come out longer than the placement estimate, so slew and capacitance are repaired with margin.
 repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_design -slew_margin 20 -cap_margin 25 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 check_placement -verbose
@@ -218,4 +328,4 @@ foreach net $trunk_nets {
 
 global_connect
 report_stage 5_cts
-write_db $pnr_dir/5_cts.odb
+write_db $pnr_dir/5_cts_func.odb

@@ -18,7 +18,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: cts route finish gds
 
-$(BACKEND_STAMPS)/cts: $(BACKEND_PNR)/4_place.odb flow/cts.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
+$(BACKEND_STAMPS)/cts: $(BACKEND_PNR)/4_place.odb flow/cts.tcl flow/cts_shift.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
 $(BACKEND_STAMPS)/route: $(BACKEND_PNR)/5_cts.odb flow/route.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
@@ -32,7 +32,9 @@ cts: $(BACKEND_PNR)/5_cts.odb
 $(BACKEND_PNR)/5_cts.odb: $(BACKEND_STAMPS)/cts
 	$(BACKEND_OPENROAD) -log $(BACKEND_PNR)/5_cts.log flow/cts.tcl > /dev/null
 	$(call no-missing-names,$(BACKEND_PNR)/5_cts.log)
-	@cat $(BACKEND_REPORTS)/5_cts_tree.summary.txt $(BACKEND_REPORTS)/5_cts.summary.txt
+	$(BACKEND_OPENROAD) -log $(BACKEND_PNR)/5_cts_shift.log flow/cts_shift.tcl > /dev/null
+	$(call no-missing-names,$(BACKEND_PNR)/5_cts_shift.log)
+	@cat $(BACKEND_REPORTS)/5_cts_tree.summary.txt $(BACKEND_REPORTS)/5_cts.summary.txt $(BACKEND_REPORTS)/5_cts_shift.summary.txt
 
 # Global route, antennas and detailed route
 route: $(BACKEND_PNR)/6_route.odb
