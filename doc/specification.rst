@@ -1,7 +1,8 @@
 hub_repeater_tt specification
 =============================
 
-:RTL status: RTL freeze has not been declared yet.
+:RTL status: frozen at a207630. From there on an RTL change needs a reason from a report, a review or a
+   failing test, named in its commit. The outline was fixed at the same point.
 
 hub_repeater_tt is the data path of a three-port USB 2.0 high-speed hub. It repeats high-speed
 traffic between one upstream PHY and three downstream PHYs, decodes the packets that are addressed
@@ -823,26 +824,34 @@ routed yet.
 Floorplan
 ---------
 
-The outline follows from a utilization of 52% (cells, their scan growth and macros over the core)
-at an aspect ratio of 1.5. The floorplan script derives it from the synthesized netlist on every
-run, rounded to whole sites and rows, and the outline is fixed at RTL freeze. In placed-2 the cells
-take 627,361 um2, scan replacement adds 93,550 um2 and the macros 527,808 um2, so the core is
-(627,361 + 93,550 + 527,808) / 0.52 = 2,401,383 um2.
+The outline was fixed at RTL freeze from a utilization of 52% (standard cells with their scan growth
+and the macros, over the core) at an aspect ratio of 1.5, and the floorplan script now takes it from
+flow/settings.tcl. It prints the same derivation on each new netlist beside the fixed figures, so a
+later change of area shows, but the outline no longer follows it. At freeze the synthesized netlist
+had 32,949 cells (after ABC's 12,710 buffers were removed), of them 6,454 flip-flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 50 50
 
-   * - Figure
-     - placed-2
-   * - Core
-     - 1,897.92 x 1,266.30 um
-   * - Die
-     - 1,938.24 x 1,311.66 um (20.16 um east and west, 22.68 um north and south for the ring)
-   * - Utilization at the floorplan
-     - 0.5196
-   * - Placed instances
-     - 37,668
+   * - Step
+     - Value
+   * - Standard cells, synthesized
+     - 628,610 um2
+   * - Scan growth (each flop against its scan twin)
+     - 93,681 um2
+   * - Macros (six 512x32 at 416.64 x 191.34 um, one 256x32 at 416.64 x 118.78 um)
+     - 527,808 um2
+   * - Core area at 52%
+     - 1,250,099 / 0.52 = 2,404,037 um2
+   * - Width, sqrt(2,404,037 x 1.5) = 1,898.96 um, up to whole 0.48 um sites
+     - 1,899.36 um
+   * - Height, 1,899.36 / 1.5 = 1,266.24 um, up to whole 3.78 um rows (335)
+     - 1,266.30 um
+   * - Utilization of the fixed core
+     - 0.5198
+   * - Die, with 20.16 um east and west and 22.68 um north and south for the ring
+     - 1,939.68 x 1,311.66 um
 
 ::
 
@@ -915,14 +924,24 @@ it, as `Integration <integration.rst>`_ explains. No IR drop analysis has been r
 Clock trees
 -----------
 
-core_clk enters at the west edge. A trunk with a double-width, double-spacing rule runs to a root
-buffer at the core's centre, and a balanced tree serves the leaves from there. Each gated group has
-its clock_gate at the root of its own tree, placed at the group's centre, and each SRAM has its own
-sub-tree below its group's gate. The receive trees are local to their port, with a short ungated
+core_clk enters at the west edge. A trunk with a double-width, double-spacing rule runs from the
+port buffer to two buffers. One feeds a short tree of its own that reaches only the seven root clock
+gates (u_cg_stream, u_cg_codec, u_cg_link, u_cg_regs and u_cg_tt1 to u_cg_tt3). The other feeds the
+balanced tree of the free registers. Each gated tree is built from its gate's output, and each gate
+is placed next to its tree's root buffer, because the gate is a single-strength cell and a few
+hundred microns of wire behind it cost about 0.6 ns. The gates therefore see the clock about 0.5 ns
+before the free registers' leaves would, and the gated trees end at about the same depth as the
+free tree. The SRAM clock pins are sinks of their groups' trees.
+
+The tree builder balances each tree on its own but not one tree against another, so the flow adds
+delay cells ahead of the early sinks of each clock, up to the 98th percentile of its sinks'
+arrival, over four passes. A clock net that still drives more than eight loads (Liberty's fanout
+limit) is split by position. The receive trees are local to their port, with a short ungated
 branch ahead of the EB gate that carries the line state capture, P_rx_active's registered copy and
 the reset_sync, so that they see every edge between packets (chirp, suspend, resume and a reset
-released on an idle line). The APB tree starts at its clock_mux and has u_apb_gate at its root,
-with the reset synchronizers and the gate's enable logic ahead of the gate.
+released on an idle line). That branch gets the same delay cells, so its registers arrive with the
+EB's. The APB tree starts at its clock_mux and has u_apb_gate at its root, with the reset
+synchronizers and the gate's enable logic ahead of the gate.
 
 .. list-table::
    :header-rows: 1
@@ -938,9 +957,9 @@ with the reset synchronizers and the gate's enable logic ahead of the gate.
      - at most 2.7 ns
      - at most 0.5 ns
 
-We plan on about 2.0 ns of insertion delay at the slow corner for the core tree. The enable of a
-root gate is launched from an ungated leaf or computed from unit outputs, so it has the period less
-the insertion delay below the gate. No clock tree has been built yet, so these figures are targets.
+The enable of a root gate is launched from an ungated leaf or computed from unit outputs, so it has
+the period less the insertion delay below the gate. The measured insertion delay and skew of every
+tree are in the README's target table, from our clock tree report on the routed, extracted layout.
 
 Known limitations
 -----------------

@@ -47,20 +47,21 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# The core holds cells, their scan growth and the macros at the planned utilization, rounded up to whole sites and rows.
+# The outline was derived once, at RTL freeze, from the cells, their scan growth and the macros at the planned
+# utilization, rounded up to whole sites and rows. The same derivation on this netlist is printed beside it.
 set site_width 0.48  ;# CoreSite
 set row_height 3.78
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set derived_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set derived_width [expr {ceil(sqrt($derived_area * $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {ceil($derived_width / $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set row_width [expr {-$macro_channel}]
 foreach wrapper $north_row {
   set row_width [expr {$row_width + [lindex [macro_size [find_macro $wrapper]] 0] + $macro_channel}]
 }
 if {$core_width < $row_width} {
-  puts "WARNING: the north macro row needs $row_width um, so the core is widened from $core_width um"
-  set core_width [expr {ceil($row_width / $site_width) * $site_width}]
+  error "the north macro row needs $row_width um, wider than the core's $core_width um"
 }
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 lassign $ring_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -188,7 +189,8 @@ cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 10
 set report [open $report_dir/floorplan.txt w]
 puts $report [format "cells %d (flip-flops %d, ABC buffers removed %d)" $cell_count $flop_count $buffers_before]
 puts $report [format "cell area %.0f um2, scan growth %.0f um2, macro area %.0f um2" $cell_area $scan_area $macro_area]
-puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts $report [format "core %.2f x %.2f um (fixed), die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts $report [format "derived from this netlist: core %.2f x %.2f um" $derived_width $derived_height]
 puts $report [format "utilization %.4f" [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $report_dir/floorplan.txt]

@@ -7,6 +7,8 @@ set thread_count 4
 set utilization 0.52
 set utilization_tolerance 0.01
 set aspect_ratio 1.5
+# Core outline, fixed at RTL freeze from the utilization and aspect ratio above
+set core_size {1899.36 1266.30}
 # Margins between core and die (x, y), whole sites and rows wide, hold the supply ring.
 set ring_margin {20.16 22.68}
 set macro_channel 20.16
