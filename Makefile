@@ -3,6 +3,8 @@
 -include mk/model.mk
 -include mk/backend.mk
 -include mk/checks.mk
+-include mk/gatesim.mk
+-include mk/reports.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -36,8 +38,8 @@ PNR := $(BUILD)/pnr
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
-all: report-placed
+.PHONY: all signoff views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
+all: gds views
 
 # Content stamps
 # A stage reruns when the hash of its inputs changes, not when a file is merely touched.
@@ -123,7 +125,8 @@ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(1) $(2) 2>&1 | tee $(1).log
 @tail -1 $(1).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off run in $(1) did not pass"; exit 1; }
 endef
 
-ci: ci-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault
+ci: ci-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
+  latency-report latency-report-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
 ci-sources: THREADS := 12
@@ -145,3 +148,35 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 	STAGE=4_place IMAGE=$(abspath $@) RESOLUTION=2.6 timeout 600 xvfb-run -a -s "-screen 0 1600x1200x24" \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl > $(REPORTS)/placed_image.log 2>&1
 	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# Hand-off views
+# Liberty for each mode and corner, each from a session of its own, the SDC of each mode as read, and the
+# abstract LEF. The GDS, netlist and SPEF are the final stage's.
+VIEW_CORNERS := slow typ fast
+views: $(BUILD)/views/hub_repeater_tt.lef
+$(BUILD)/views/hub_repeater_tt.lef: $(PNR)/7_final.gds flow/views.tcl $(SDC)
+	@mkdir -p $(BUILD)/views
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD)/views/$${mode}_$$corner.log flow/views.tcl > /dev/null; \
+	done; done
+	cp $(PNR)/7_final.gds $(BUILD)/views/hub_repeater_tt.gds
+	cp $(PNR)/7_final.v $(BUILD)/views/hub_repeater_tt.v
+	cp $(PNR)/7_final.spef $(BUILD)/views/hub_repeater_tt.spef
+	@ls $(BUILD)/views
+
+# Full sign-off
+# Rebuilds the layout to GDS, runs the sign-off command over every check, and then our own scripts on the
+# same layout. Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
+  latency-report latency-report-fault workload-activity power-report power-report-fault
+signoff: gds views
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(SIGNOFF_OUT).log || true; tail -1 $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check GRAY_STAGE=7_final || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
