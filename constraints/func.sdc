@@ -72,7 +72,11 @@ set_false_path -hold -from $async_inputs
 
 # Synchronizer inputs
 # Gray pointers, line state, handshake toggles and reset states enter a sync_2ff, whose first stage may go metastable; the 4.0 ns bound keeps the pointer bits within one read cycle.
+# core_ready is released on apb_pclk itself, so its copy's first stage stays an ordinary apb_pclk path,
+# and only the reset's asynchronous assertion is bounded, from core_rst_n, with the other resets.
 set sync_inputs [get_pins {*_sync*.u_stage1/D}]
+set sync_inputs [lsearch -all -inline -not -glob [lmap pin $sync_inputs {get_full_name $pin}] u_apb_regs.u_core_state_sync.*]
+set sync_inputs [get_pins $sync_inputs]
 set_max_delay 4.0 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
@@ -92,7 +96,7 @@ set_max_delay 4.0 -ignore_clock_latency -from $apb_result -to [get_clocks apb_pc
 set_false_path -hold -from $apb_result -to [get_clocks apb_pclk]
 
 # Scan chain joints
-# Scan flops take SCD through unconditional arcs, so in this mode a chain joint between two clocks reads as a crossing although scan_en deselects it. The lockup latch at every joint between trees is bounded like a crossing. Before the chains are stitched there are no latches.
+# Scan flops take SCD through unconditional arcs, so in this mode a chain joint between two clocks reads as a crossing although scan_en deselects it. The lockup latch at every joint between trees is bounded like a crossing. The same exception covers a latch whose next flop is on its own clock. That path carries nothing in this mode either, because each latch drives only scan inputs (held by the floorplan check), and they are timed in shift mode. Before the chains are stitched there are no latches.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
   set_max_delay 4.0 -ignore_clock_latency -from $lockups

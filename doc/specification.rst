@@ -704,6 +704,12 @@ lockup latch is placed wherever a chain crosses from one tree to another. A sync
 stages stay together, so no chain ends on a first stage, because that flop must drive only its
 second stage and keep the whole cycle to settle.
 
+In the functional mode the constraints bound every path from a lockup latch like a crossing, with
+no hold check, and some of those paths end on a flop of the latch's own clock. They carry nothing
+in that mode: each latch drives only SCD pins (or a scan_out port), and scan_en = 0 selects D in
+every scan flop. The floorplan check holds the first part on the placed database (item
+lockup_loads). In shift mode the same paths are timed in full.
+
 Power
 -----
 

@@ -283,6 +283,34 @@ result scan_chains [expr {$complete == $scan_chains && $flops_chained == $scan_t
   "$complete of $scan_chains chains run from scan_in to scan_out, lengths $chain_lengths, $flops_chained of $scan_total scan flops chained"
 result scan_chain_ends [expr {![llength $bad_ends]}] "chains ending on a synchronizer's first stage: [llength $bad_ends] $bad_ends"
 
+# Lockup latch loads
+# The functional mode's exceptions from the lockup latches rest on each latch driving only scan inputs
+# (SCD or scan_out), which scan_en = 0 deselects.
+set lockup_other {}
+set lockup_count 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  incr lockup_count
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || [string match sg13g2_antenna* $master]} continue
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend pending [[$load findITerm X] getNet]
+        continue
+      }
+      lappend lockup_other "[$inst getName] to [$load getName]/$pin"
+    }
+  }
+}
+result lockup_loads [expr {$lockup_count > 0 && ![llength $lockup_other]}] \
+  "$lockup_count lockup latches, [llength $lockup_other] driving other than scan inputs [lrange $lockup_other 0 4]"
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures items"
   exit 1

@@ -26,11 +26,26 @@ odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$
 place_pin -pin_name dn1_tx_valid -layer Metal3 -location {0 400} -pin_size {0.3 0.3} -force_to_die_boundary
 write_db $work/pin_west.odb
 
+# A lockup latch that also feeds a functional gate
+set lockup [$block findInst scan_lockup_0_0]
+set gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} { set gate $inst; break }
+}
+set gate_pin [$gate findITerm A]
+set gate_net [$gate_pin getNet]
+$gate_pin disconnect
+$gate_pin connect [[$lockup findITerm Q] getNet]
+write_db $work/lockup_load.odb
+$gate_pin disconnect
+$gate_pin connect $gate_net
+
 # Expected failures, each alone in its copy
 set expected {
   macro_turned macro_u_tt1.u_ss_buffer
   pin_west pin_sides
   channel_open channel_
+  lockup_load lockup_loads
 }
 set missed 0
 dict for {fault item} $expected {
