@@ -5,8 +5,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 
-# Hold margin for repair at both corners, in ns
+# Hold margin for repair at both corners, in ns, and for the ECO on extracted parasitics
 set hold_margin 0.08
+set eco_hold_margin 0.03
 
 # Slow and fast views of the cells and the SRAMs
 # The kit ships the SRAMs' fast view at -55 C, the nearest to the cells' -40 C corner.

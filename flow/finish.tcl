@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
-load_built_stage 6_route
+load_built_stage 6_eco
 
 # Fill
 # Plain fill only: the decap cells break Metal1 spacing (M1.b) in the kit's deck.

@@ -99,9 +99,10 @@ detailed_route \
 puts "detailed route took [expr {[clock seconds] - $start}] s"
 
 # Antennas after routing
-# Each round reruns the router's first passes, so one round is allowed and what remains is reported.
+# Each round reruns the router's first passes (a few minutes), so three rounds are allowed and what
+# remains is reported.
 set antenna_nets [check_antennas -report_file $report_dir/6_antennas.rpt]
-if {$antenna_nets} {
+for {set round 0} {$antenna_nets && $round < 3} {incr round} {
   repair_antennas $diode_cell -iterations 1 -ratio_margin 20
   check_placement -verbose
   global_connect

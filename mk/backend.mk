@@ -16,13 +16,15 @@ BACKEND_OPENROAD = timeout 1800 openroad -no_init -no_splash -exit -threads 4
 ROUTE_OPENROAD = timeout 7200 openroad -no_init -no_splash -exit -threads 8
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 
 $(BACKEND_STAMPS)/cts: $(BACKEND_PNR)/4_place.odb flow/cts.tcl flow/cts_shift.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
 $(BACKEND_STAMPS)/route: $(BACKEND_PNR)/5_cts.odb flow/route.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
-$(BACKEND_STAMPS)/finish: $(BACKEND_PNR)/6_route.odb flow/finish.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
+$(BACKEND_STAMPS)/eco: $(BACKEND_PNR)/6_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
+	$(update-stamp)
+$(BACKEND_STAMPS)/finish: $(BACKEND_PNR)/6_eco.odb flow/finish.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
 $(BACKEND_STAMPS)/gds: $(BACKEND_PNR)/7_final.def flow/gds.py FORCE
 	$(update-stamp)
@@ -42,6 +44,14 @@ $(BACKEND_PNR)/6_route.odb: $(BACKEND_STAMPS)/route
 	$(ROUTE_OPENROAD) -log $(BACKEND_PNR)/6_route.log flow/route.tcl > /dev/null
 	$(call no-missing-names,$(BACKEND_PNR)/6_route.log)
 	@cat $(BACKEND_REPORTS)/6_1_grt.summary.txt $(BACKEND_REPORTS)/6_route.counts.txt
+
+# Hold repair on the routed database
+eco: $(BACKEND_PNR)/6_eco.odb
+$(BACKEND_PNR)/6_eco.odb: $(BACKEND_STAMPS)/eco
+	STAGE=6_route $(BACKEND_OPENROAD) -log $(BACKEND_PNR)/6_extract.log flow/extract.tcl > /dev/null
+	$(ROUTE_OPENROAD) -log $(BACKEND_PNR)/6_eco.log flow/eco.tcl > /dev/null
+	$(call no-missing-names,$(BACKEND_PNR)/6_eco.log)
+	@cat $(BACKEND_REPORTS)/6_eco_before.summary.txt $(BACKEND_REPORTS)/6_eco.counts.txt
 
 # Fill, final database, DEF, parasitics and GDS
 finish: $(BACKEND_PNR)/7_final.gds

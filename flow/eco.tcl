@@ -1,0 +1,70 @@
+# Hold repair on the routed database, from extracted parasitics
+
+source flow/common.tcl
+source flow/backend.tcl
+load_built_stage 6_route
+
+# Parasitics
+# Extracted in a session of their own (flow/extract.tcl). Hold at the fast corner is judged against the
+# minimum RC, about 12% below the kit's nominal rules, so the repair keeps a margin over the nominal figures.
+read_spef -corner slow $pnr_dir/6_route.spef
+read_spef -corner fast $pnr_dir/6_route.spef
+report_stage 6_eco_before
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Edits
+# Cells that exist and where they stand, so that the nets of new, resized and moved cells can be found.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+global_connect
+
+# Detailed route of the touched nets
+set_thread_count 8
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
+for {set round 0} {$antenna_nets && $round < 2} {incr round} {
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
+}
+set drc_count 0
+if {[file exists $report_dir/6_eco_drc.rpt]} {
+  set drc_count [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/6_eco_drc.rpt]]]
+}
+set out [open $report_dir/6_eco.counts.txt w]
+puts $out "router violations $drc_count"
+puts $out "antenna nets $antenna_nets"
+close $out
+puts [exec cat $report_dir/6_eco.counts.txt]
+
+write_db $pnr_dir/6_eco.odb
