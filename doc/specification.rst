@@ -879,7 +879,8 @@ size for one level. Since there is only one level, no flat timing across a hiera
 the project has no script for it.
 
 The channels between macros are hard placement blockages, and a soft blockage covers 20 um in front
-of each macro's pin edge. The units themselves are left to timing-driven global placement. Fences
+of each macro's pin edge. Rows stop 3 um short of every macro, because the SRAMs' well and Metal1
+shapes reach their edges and an abutting cell breaks the kit's NWell and Metal1 spacing rules. The units themselves are left to timing-driven global placement. Fences
 that held the port registers by their pins made global placement diverge, so they were taken out,
 and no region constraint is used.
 

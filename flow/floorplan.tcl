@@ -183,7 +183,7 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
 # Rows
 # The kit has no tap cells, so rows are only cut back from the macros.
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 10
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
 # Record
 set report [open $report_dir/floorplan.txt w]

@@ -12,6 +12,9 @@ set core_size {1899.36 1266.30}
 # Margins between core and die (x, y), whole sites and rows wide, hold the supply ring.
 set ring_margin {20.16 22.68}
 set macro_channel 20.16
+# The SRAMs' well and Metal1 shapes reach their edges, and cells that abut them break the kit's NWell
+# and Metal1 spacing rules (up to 1.8 um), so rows stop this far from every macro.
+set macro_halo 3.0
 set pin_keepout 20.0
 # Pin layers of the west and east edges, and of the south edge
 set pin_layers {Metal3 Metal2}
