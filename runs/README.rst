@@ -100,3 +100,21 @@ without ABC's buffers and tie cells.
      - 0
      - 0 (router)
      - 42,059 placed, 846,165 um2
+   * - `route-2 <route_2.rst>`_
+     - 16109f4
+     - detailed route, extraction, GDS
+     - +0.241 (func, extracted)
+     - 0
+     - +0.081 slow, +0.009 fast
+     - 0
+     - 0 (router)
+     - 43,023 placed
+   * - `signoff-routed-2 <signoff_routed_2.rst>`_
+     - 8ae6619 configuration on route-2
+     - full sign-off
+     - +0.032 (func), +3.030 (shift)
+     - 0
+     - -0.012 func and shift fast
+     - 0
+     - 1,193 (deck), 0 (router)
+     - 43,250 placed, 855,506 um2
