@@ -99,17 +99,16 @@ register map) cover no case of their own below. Runs named without test= are flo
      - Each group is gated at the root of its own tree. Only the microframe timer, the repeater,
        the drive and FS byte registers and the synchronizers stay on, 302 of 6,471 flops in unit
        synthesis, for an estimate of about 7%. The specification lists the flops of each unit.
-     - Our power script on the routed netlist, over the traffic and idle windows of test=workload.
-       The script is not written yet and the block is not routed, so the figure is still an
-       estimate.
+     - make power-report on the routed netlist with its SPEF, over the load and idle windows of
+       test=workload simulated on that netlist (make workload-activity), in run release-1.
    * - R8
      - Hold on P_rx_* was budgeted at 0.3 ns. Against the pin with a 0.1 ns minimum it needs the
        EB tree's insertion delay, about 0.9 ns at the slow corner.
      - Minor
      - Fixed
      - Two delay cells on each P_rx_* input, placed at the port.
-     - Sign-off's hold check at the slow and fast corners. It has not run yet, because there is no
-       clock tree or routing yet.
+     - Sign-off's hold check at the slow, typical and fast corners in both modes, on the routed
+       and extracted layout, in runs signoff-routed-2 and release-1.
    * - R9
      - SRAM input hold. The launch and capture flops cannot share one leaf, so skew adds to the
        0.85 ns of hold, and each input needs 2 to 3 delay cells, 1,100 to 1,600 in all rather than
@@ -118,9 +117,9 @@ register map) cover no case of their own below. Runs named without test= are flo
      - Fixed
      - A sub-tree for each SRAM with about 0.15 ns of local skew, the SRAM clock allowed early in
        the skew window, and the delay cells counted in the budget and in the instance total.
-     - Sign-off's hold check at the slow and fast corners, and the count of hold cells. Neither
-       exists yet, because there is no clock tree, hold repair or routing yet. At global placement
-       in placed-2 the worst hold slack is -0.469 ns, all of it at SRAM inputs.
+     - Sign-off's hold check at the slow, typical and fast corners in both modes, in runs
+       signoff-routed-2 (one SRAM data input missed by 12 ps at the fast corner, which led to the
+       ECO stage) and release-1. The hold cells are counted in the run records.
    * - R10
      - The cell ceiling in the limits (64,000) is twice the planned 32,000, so a synthesis far
        larger than planned would still pass.

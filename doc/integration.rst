@@ -2,8 +2,7 @@ Integration
 ===========
 
 hub_repeater_tt is delivered as one hard block in IHP SG13G2 with its seven SRAMs inside. At the
-latest placement its core is 1,897.92 x 1,266.30 um and its die 1,938.24 x 1,311.66 um. The outline
-follows the synthesized area until RTL freeze, which has not been declared yet, and is fixed then.
+core is 1,899.36 x 1,266.30 um and its die 1,939.68 x 1,311.66 um, fixed at RTL freeze.
 It sits between the upstream PHY on its west edge and the three downstream PHYs on its east edge,
 with the hub controller to the west and the APB master and test controller to the south. Its ports,
 their timing and the registers are specified in `Ports and registers <interface.rst>`_, and the
@@ -105,15 +104,14 @@ routing may cross the block only where its LEF leaves TopMetal1 and TopMetal2 fr
 The static IR drop inside the block is budgeted at 2% of each rail (24 mV of 1.20 V) at the typical
 corner, from the TopMetal2 pins to the cells. The drop in the chip's grid up to those pins adds to
 it, so the chip must keep its own share within whatever is left of its overall budget. The block's
-current will come from the power figures of the workload run on the routed netlist, which are
-delivered with the views. Neither the IR drop nor the power has been analysed yet.
+current follows from the power of the workload run on the routed netlist, which the README's
+target table gives with the block's own drop.
 
 Hand-off views
 --------------
 
-The repository's Makefile is to build every view from the routed database. The flow now ends at
-global placement, so none of these views exists yet. The Gray bus report (spread and the EB
-timing term) runs on the placed design, and the script for the power figures is not written yet.
+``make views`` builds every view from the final database into build/views, and ``make signoff``
+writes the reports below beside the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -127,15 +125,15 @@ timing term) runs on the placed design, and the script for the power figures is 
      - Outline, pins and obstructions, as the layout was made with.
    * - Liberty
      - One model for each mode (func and shift) at each corner (slow_1p08V_125C, typ_1p20V_25C,
-       fast_1p32V_m40C). Each is written in a session with one corner, from the mode's SDC without
-       the clock ports' driving cell, so that no arc counts a driver twice.
+       fast_1p32V_m40C). Each is written in a session with one corner, from the mode's SDC with
+       the inputs' driving cells removed, so that no arc counts a driver twice.
    * - SDC
      - One for each mode, with the clocks, port delays, drivers and loads, and every crossing's
        set_max_delay with its reason.
    * - Netlist
      - The final Verilog netlist.
    * - SPEF
-     - Extracted parasitics for each corner.
+     - Extracted parasitics from the kit's one (nominal) rule set.
    * - Reports
      - The Gray pointer bus spread, the EB timing term for each port and corner, the latency
        measured in simulation, and the idle and full-load power figures.

@@ -823,9 +823,11 @@ about 7% of full load against the limit of 15%. Full load here means every flop 
 cycle. The traffic phase of the workload run may keep the TT gates closed for much of the time, so
 its measured power can be lower than that, and the measured ratio higher.
 
-This is an estimate, and it stays one until the power script runs on the routed netlist over the
-traffic and idle windows of test=workload. That script is not written yet, and the block is not
-routed yet.
+The measured figure comes from make power-report, which reads the routed netlist with its SPEF at
+the typical corner and the activity of test=workload simulated on that netlist, over the run's load
+and idle windows. The load window carries the repeated stream and splits on all three TTs, not
+every flop in every cycle, so it is a lower full load than the one above. The README's target
+table gives the result and the run that made it.
 
 Floorplan
 ---------
@@ -888,8 +890,8 @@ Without them the placer does not keep every port by its pins. In placed-2 the se
 u_tx_up stand near the east edge, about 1,800 um from the up_tx_* pins, next to the downstream EBs
 that feed them, and those of u_tx_dn1 to u_tx_dn3 lie up to about 450 um from their pins. The
 budget for the selector register to P_tx_* path assumes at most 100 um of wire. Setup on those
-outputs is met at placement with ideal clocks. Whether it still holds once the clock tree adds its
-insertion delay is open.
+outputs holds on the routed layout with the clock tree's insertion delay, as sign-off's port
+checks show.
 
 .. list-table::
    :header-rows: 1
@@ -926,7 +928,8 @@ Metal4 supply pins and connect up to TopMetal1.
 The SRAMs' VDD and VDDARRAY both join the block's VDD. The supply enters through the TopMetal2
 straps, which are the block's supply pins. The static IR drop budget is 2% of each rail (24 mV of
 1.20 V) at the typical corner, for this level alone. The chip's own drop up to these pins adds to
-it, as `Integration <integration.rst>`_ explains. No IR drop analysis has been run yet.
+it, as `Integration <integration.rst>`_ explains. Sign-off's static IR analysis, fed at the
+TopMetal2 pins with the workload's power, gives the drop in the README's target table.
 
 Clock trees
 -----------
@@ -1025,14 +1028,36 @@ All twelve runs pass on the RTL. The workload run reports the following.
 
 The TT protocol is model-checked before the TT RTL is written (``make model``), as `Protocol
 models <models.rst>`_ describes. Sign-off is ``signoff run signoff/hub_repeater_tt.toml`` in the
-modes func and shift at the slow, typical and fast corners. The flow now ends at global placement,
-so the full sign-off has not run. CI runs sign-off's checks on the sources (lock, design and
-bench, coverage and mutants), the flow through global placement with an early sign-off on the
-placed database, our floorplan check, the Gray bus report and the four-state check, each of our
-checks with its fault case. The floorplan check also checks that every chain runs from
-scan_in to scan_out and that no chain ends on a synchronizer's first stage.
+modes func and shift at the slow, typical and fast corners, and ``make signoff`` rebuilds the
+layout from a clean checkout and runs it with our own scripts. CI runs sign-off's checks on the
+sources (lock, design and bench, coverage and mutants), the flow through global placement with an
+early sign-off on the placed database, our floorplan check, the Gray bus report, the four-state
+check and the latency report, each of our checks with its fault case. The floorplan check also
+checks that every chain runs from scan_in to scan_out, that no chain ends on a synchronizer's
+first stage and that every lockup latch drives only scan inputs.
 
-Our own scripts for the Gray bus spread and the EB rule above (make gray-bus) and for a four-state
-simulation in which no control output is unknown after reset (make four-state) exist and pass on
-the placed design and the RTL. The scripts for the scan shift through every chain, clock skew and
-insertion delay, and idle and full-load power are not written yet.
+Our own scripts cover what sign-off does not measure, each with a fault case that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Command
+     - What it checks
+   * - make gray-bus
+     - Arrival spread and delay of each Gray write-pointer bus at its synchronizer, and the write
+       pointer rule, at the slow and fast corners
+   * - make four-state
+     - No control output is unknown after reset (Icarus, four-state)
+   * - make scan-shift
+     - Every chain traced in the routed netlist and shifted in test mode (Verilator, cell models
+       from the kit's Liberty)
+   * - make clock-report
+     - Insertion delay and skew of every clock tree at the slow and fast corners, extracted
+   * - make latency-report
+     - Latency at most 7 cycles and no port skew in every bench run
+   * - make power-report
+     - Idle standard-cell power at most 15% of the load window's, from the workload's gate-level
+       activity on the routed netlist
+
+The block is one level, so no flat timing across a hierarchy is needed.
