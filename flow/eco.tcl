@@ -27,7 +27,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
+
+# Only new and resized cells may move, so that routed nets keep their pins where the wires end.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 set touched {}
@@ -36,7 +47,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
 dict for {name net} $touched {
