@@ -58,15 +58,20 @@ global_route -end_incremental -congestion_report_file $report_dir/6_eco_congesti
 global_connect
 
 # Detailed route of the touched nets
-set_thread_count 8
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+# A detailed route here has left core_clk's trunk without a connection to its pin, which extraction
+# then rejects, so it runs only when the repair changed something.
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-for {set round 0} {$antenna_nets && $round < 2} {incr round} {
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 20
-  check_placement -verbose
-  global_connect
+if {[dict size $touched] || $antenna_nets} {
+  set_thread_count 8
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
   set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
+  for {set round 0} {$antenna_nets && $round < 2} {incr round} {
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 20
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+    set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
+  }
 }
 set drc_count 0
 if {[file exists $report_dir/6_eco_drc.rpt]} {

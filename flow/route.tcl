@@ -64,19 +64,19 @@ if {!$from_guides} {
   report_stage 6_1_grt
 
   # Repair at global route
-  # Only when the routed estimate breaks timing; the changed nets are routed again incrementally.
+  # Hold is repaired to the full margin here, before detailed routing, because an ECO's detailed route on
+  # the finished wires has been seen to leave core_clk's trunk unconnected to its pin. Setup is repaired
+  # only when the routed estimate misses. The changed nets are routed again incrementally.
   lassign [corner_slack slow max] setup_wns
-  lassign [corner_slack slow min] hold_wns
-  lassign [corner_slack fast min] fast_hold_wns
-  if {min($setup_wns, $hold_wns, $fast_hold_wns) < 0} {
-    global_route -start_incremental
+  global_route -start_incremental
+  if {$setup_wns < 0} {
     repair_timing -setup -repair_tns 100 -max_utilization 80
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    report_stage 6_1_grt_repair
   }
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage 6_1_grt_repair
 
   # Antennas at global route
   repair_antennas $diode_cell -iterations 5 -ratio_margin 20
