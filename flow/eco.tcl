@@ -50,6 +50,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
+# The detailed router writes a net with a non-default rule back without the first segment at its pin,
+# which left core_clk open, so such nets are routed afresh whenever the router runs.
+if {[dict size $touched]} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] $net }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -57,9 +64,7 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 global_connect
 
-# Detailed route of the touched nets
-# A detailed route here has left core_clk's trunk without a connection to its pin, which extraction
-# then rejects, so it runs only when the repair changed something.
+# Detailed route of the touched nets, only when the repair changed something
 set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
 if {[dict size $touched] || $antenna_nets} {
   set_thread_count 8
