@@ -141,9 +141,13 @@ ci-early: report-placed
 comma := ,
 FORCE:
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 # The GUI needs a display, so it runs under xvfb-run (Debian package xvfb).
-picture: $(REPORTS)/placed.png
+picture: $(REPORTS)/placed.png $(REPORTS)/routed.png
+$(REPORTS)/routed.png: $(PNR)/7_final.odb flow/layout_image.tcl flow/layout_image_view.tcl
+	STAGE=7_final ROUTING=1 IMAGE=$(abspath $@) RESOLUTION=2.6 timeout 600 xvfb-run -a -s "-screen 0 1600x1200x24" \
+	  openroad -no_init -no_splash -exit flow/layout_image.tcl > $(REPORTS)/routed_image.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
 $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_image_view.tcl
 	STAGE=4_place IMAGE=$(abspath $@) RESOLUTION=2.6 timeout 600 xvfb-run -a -s "-screen 0 1600x1200x24" \
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl > $(REPORTS)/placed_image.log 2>&1

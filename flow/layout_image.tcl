@@ -1,4 +1,4 @@
-# Layout picture of a stage database, cells and macros only
+# Layout picture of a stage database, cells and macros, and the signal routing where ROUTING is 1
 
 source flow/common.tcl
 read_libraries

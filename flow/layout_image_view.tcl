@@ -9,4 +9,9 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+if {[info exists ::env(ROUTING)] && $::env(ROUTING)} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Layers/TopMetal*" visible false
+}
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
