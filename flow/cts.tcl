@@ -292,8 +292,11 @@ report_stage 5_cts_tree
 
 # Timing repair
 # Extracted wires come out longer than the placement estimate, so slew and capacitance are repaired with margin.
+# The clock gates have moved since scan_en and test_mode were buffered, so both are freed again for it.
 repair_timing -setup -repair_tns 100 -max_utilization 80
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 25 -max_utilization 80
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 detailed_placement
 check_placement -verbose

@@ -1,12 +1,12 @@
-# Hold repair on the routed database, from extracted parasitics
+# Slew, capacitance and hold repair on the routed database, from extracted parasitics
 
 source flow/common.tcl
 source flow/backend.tcl
 load_built_stage 6_route
 
 # Parasitics
-# Extracted in a session of their own (flow/extract.tcl). Hold at the fast corner is judged against the
-# minimum RC, about 12% below the kit's nominal rules, so the repair keeps a margin over the nominal figures.
+# Extracted in a session of their own (flow/extract.tcl). Sign-off judges slew at the maximum RC and hold at
+# the minimum, about 12% either side of the kit's nominal rules, so both repairs keep a margin over them.
 read_spef -corner slow $pnr_dir/6_route.spef
 read_spef -corner fast $pnr_dir/6_route.spef
 report_stage 6_eco_before
@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15 -max_utilization 85
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
 
 # Only new and resized cells may move, so that routed nets keep their pins where the wires end.
