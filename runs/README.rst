@@ -118,3 +118,12 @@ without ABC's buffers and tie cells.
      - 0
      - 1,193 (deck), 0 (router)
      - 43,250 placed, 855,506 um2
+   * - `release-1 <release_1.rst>`_
+     - 04c7320 (clean checkout of eecaab2, rebuilt after two ECO fixes)
+     - make signoff: GDS, views, full sign-off, own scripts
+     - +0.173 (func), +3.216 (shift)
+     - 0
+     - +0.150 slow, +0.007 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,227 placed, 854,867 um2
