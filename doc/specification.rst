@@ -941,7 +941,11 @@ balanced tree of the free registers. Each gated tree is built from its gate's ou
 is placed next to its tree's root buffer, because the gate is a single-strength cell and a few
 hundred microns of wire behind it cost about 0.6 ns. The gates therefore see the clock about 0.5 ns
 before the free registers' leaves would, and the gated trees end at about the same depth as the
-free tree. The SRAM clock pins are sinks of their groups' trees.
+free tree. The SRAM clock pins are sinks of their groups' trees. The plan had a sub-tree of its own
+for each SRAM with its launch and capture flops, to keep their local skew near 0.15 ns. It was not
+built: the SRAMs' clock pins land within the core tree's 0.36 ns of skew, and hold repair closes
+their data inputs (the worst hold slack of the block, +0.007 ns at the fast corner in run
+release-1, is at an SRAM data input).
 
 The tree builder balances each tree on its own but not one tree against another, so the flow adds
 delay cells ahead of the early sinks of each clock, up to the 98th percentile of its sinks'
