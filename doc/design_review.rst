@@ -100,7 +100,8 @@ register map) cover no case of their own below. Runs named without test= are flo
        the drive and FS byte registers and the synchronizers stay on, 302 of 6,471 flops in unit
        synthesis, for an estimate of about 7%. The specification lists the flops of each unit.
      - make power-report on the routed netlist with its SPEF, over the load and idle windows of
-       test=workload simulated on that netlist (make workload-activity), in run release-1.
+       test=workload simulated on that netlist (make workload-activity), in runs release-1 and
+       release-2 (12.8% in both).
    * - R8
      - Hold on P_rx_* was budgeted at 0.3 ns. Against the pin with a 0.1 ns minimum it needs the
        EB tree's insertion delay, about 0.9 ns at the slow corner.
@@ -108,7 +109,7 @@ register map) cover no case of their own below. Runs named without test= are flo
      - Fixed
      - Two delay cells on each P_rx_* input, placed at the port.
      - Sign-off's hold check at the slow, typical and fast corners in both modes, on the routed
-       and extracted layout, in runs signoff-routed-2 and release-1.
+       and extracted layout, in runs signoff-routed-2, release-1 and release-2.
    * - R9
      - SRAM input hold. The launch and capture flops cannot share one leaf, so skew adds to the
        0.85 ns of hold, and each input needs 2 to 3 delay cells, 1,100 to 1,600 in all rather than
@@ -119,7 +120,8 @@ register map) cover no case of their own below. Runs named without test= are flo
        the skew window, and the delay cells counted in the budget and in the instance total.
      - Sign-off's hold check at the slow, typical and fast corners in both modes, in runs
        signoff-routed-2 (one SRAM data input missed by 12 ps at the fast corner, which led to the
-       ECO stage) and release-1. The hold cells are counted in the run records.
+       ECO stage), release-1 and release-2 (+0.014 ns at worst). The hold cells are counted in the run
+       records.
    * - R10
      - The cell ceiling in the limits (64,000) is twice the planned 32,000, so a synthesis far
        larger than planned would still pass.

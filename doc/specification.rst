@@ -944,8 +944,8 @@ before the free registers' leaves would, and the gated trees end at about the sa
 free tree. The SRAM clock pins are sinks of their groups' trees. The plan had a sub-tree of its own
 for each SRAM with its launch and capture flops, to keep their local skew near 0.15 ns. It was not
 built: the SRAMs' clock pins land within the core tree's 0.36 ns of skew, and hold repair closes
-their data inputs (the worst hold slack of the block, +0.007 ns at the fast corner in run
-release-1, is at an SRAM data input).
+their data inputs (the worst hold slack of the block, +0.014 ns at the fast corner in run
+release-2, is at an SRAM data input).
 
 The tree builder balances each tree on its own but not one tree against another, so the flow adds
 delay cells ahead of the early sinks of each clock, up to the 98th percentile of its sinks'

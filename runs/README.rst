@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. Figures are from the reports that the run wrote
-under ``build/``. Setup and hold are at the slow corner (1.08 V, 125 C) with 5% OCV and the
+under ``build/``, and signoff.csv holds the figures that ``signoff run --record`` wrote in the
+latest make signoff. Setup and hold are at the slow corner (1.08 V, 125 C) with 5% OCV and the
 specification's uncertainty, on estimated parasitics until routing. Logic cells are counted
 without ABC's buffers and tie cells.
 
@@ -127,3 +128,12 @@ without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,227 placed, 854,867 um2
+   * - `release-2 <release_2.rst>`_
+     - fb60abf (clean checkout)
+     - make signoff: SIGNOFF PASS, own scripts pass
+     - +0.094 (func), +3.200 (shift)
+     - 0
+     - +0.152 slow, +0.014 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,281 placed, 855,205 um2

@@ -9,48 +9,50 @@ OpenROAD-flow-scripts (synthesis) and our own OpenROAD Tcl stages.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final layout of run release-1 (`make picture`), with its signal routing on
+The picture is the final layout of run release-2 (`make picture`), with its signal routing on
 Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south edge (MX), and the
 standard cells between them. The upstream PHY and hub controller ports are on the west edge, the
 three downstream ports on the east edge, and APB and test on the south edge.
 
-**Status.** RTL freeze was declared at a207630, and the outline was fixed from it. `make signoff`
-has run from a clean checkout to GDS (run release-1, layout of 04c7320): the sign-off command
-passed 27 checks in both modes at the slow, typical and fast corners, DRC and LVS among them, and
-failed one, electrical, on six test_mode loads (slew 2.613 ns against 2.507 at the slow corner).
-Every one of our own scripts passed on that layout. The design is not signed off: the fix for the
-slew miss (fb60abf) is in the flow, and its own `make signoff` run is the next record.
-signoff/pending is empty, because the miss belongs to a layout that the flow no longer builds.
+**Status.** Signed off at fb60abf. `make signoff` from a clean checkout of that commit (run
+release-2) rebuilt the design to GDS and the hand-off views, the sign-off command gave SIGNOFF
+PASS over every check in both modes at the slow, typical and fast corners (29 passed, DRC and LVS
+among them), and every one of our own scripts passed on the same layout, each with its fault case
+failing as it must. RTL freeze was declared at a207630, and the outline was fixed from it.
+signoff/pending is empty. The run before it, release-1, missed only the slew on six test_mode
+loads, which the ECO's slew repair closed.
 
 ## Targets and results
 
-Figures are from run release-1 (make signoff at 04c7320) unless the row names another run.
+Figures are from run release-2 (make signoff at fb60abf), on the routed and extracted layout.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.173 ns, shift +3.216 ns | release-1 (sign-off) | met |
-| Hold, func and shift, slow and fast corners | WNS at least 0 | +0.150 ns slow, +0.007 ns fast (both modes, an SRAM data input) | release-1 (sign-off) | met |
-| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.473 ns, 0.356 ns slow; 1.210 ns, 0.222 ns fast | release-1 (make clock-report) | met |
-| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.718 ns and 0.185 ns (dn3_rx_clk, slow) | release-1 (make clock-report) | met |
-| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.090 ns and 0.587 ns, slow and fast | release-1 (make gray-bus) | met |
-| Write-pointer rule (pointer delay + skew - shortest EB word delay) | at most 0.8 ns | at most +0.003 ns | release-1 (make gray-bus) | met |
-| Latency, receive pins to transmit pins | at most 7 core cycles | 5.976 cycles (test=workload), at most 5.976 over all runs | release-1 (make latency-report) | met |
-| Same cycle at every enabled port | 0 cycles | 0 in every run | release-1 (make latency-report) | met |
-| Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | release-1 (sign-off bench) | met |
-| Idle standard-cell power | at most 15% of full load | 4.990 mW idle against 38.886 mW in the workload's load window, 12.8% (typical corner, routed netlist with SPEF, gate-level activity) | release-1 (make power-report) | met |
-| Static IR drop | at most 2% per rail | 0.98 mV, 0.08% (fed at the TopMetal2 pins) | release-1 (sign-off ir) | met |
-| Slew, capacitance, fanout | Liberty's | 6 test_mode pins at 2.613 ns against 2.507 ns (slow corner) | release-1 (sign-off electrical) | missed, fixed in fb60abf, not yet rerun |
-| DRC and LVS | clean | 0 DRC faults (862 rules, density not checked); LVS 0 opens, 0 shorts | release-1 (sign-off) | met |
-| Scan shift through every chain | all chains | 8 chains (807 flops, 805 in chain 7), 5,002 cycles, 0 mismatches | release-1 (make scan-shift) | met |
-| Placed instances | about 32,000 | 43,227 (32,147 logic cells) | release-1 | recorded |
+| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.094 ns, shift +3.200 ns | sign-off slack | met |
+| Hold, func and shift, slow and fast corners | WNS at least 0 | +0.152 ns slow, +0.014 ns fast (both modes, an SRAM data input) | sign-off slack | met |
+| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.488 ns, 0.388 ns slow; 1.228 ns, 0.244 ns fast | make clock-report | met |
+| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.690 ns and 0.175 ns (dn3_rx_clk, slow) | make clock-report | met |
+| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.105 ns and 0.602 ns, slow and fast | make gray-bus | met |
+| Write-pointer rule (pointer delay + skew - shortest EB word delay) | at most 0.8 ns | at most +0.002 ns | make gray-bus | met |
+| Latency, receive pins to transmit pins | at most 7 core cycles | 5.976 cycles at most over all twelve runs | make latency-report | met |
+| Same cycle at every enabled port | 0 cycles | 0 in every run | make latency-report | met |
+| Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | sign-off bench | met |
+| Idle standard-cell power | at most 15% of full load | 4.986 mW idle against 38.868 mW in the workload's load window, 12.8% (typical corner, routed netlist with SPEF, gate-level activity) | make power-report | met |
+| Static IR drop | at most 2% per rail | 0.97 mV, 0.08% (fed at the TopMetal2 pins) | sign-off ir | met |
+| Slew, capacitance, fanout | Liberty's | 0 pins over at every corner | sign-off electrical | met |
+| DRC and LVS | clean | 0 DRC faults (862 rules, density not checked); LVS 0 opens, 0 shorts over 42,052 nets | sign-off drc, lvs | met |
+| Scan shift through every chain | all chains | 8 chains (807 flops, 805 in chain 7), 5,002 cycles, 0 mismatches | make scan-shift | met |
+| Placed instances | about 32,000 | 43,281 (32,147 logic cells) | sign-off placement | recorded |
 
 Function checks: all twelve bench runs pass on the RTL and in gate simulation of the synthesized
 and final netlists; coverage 95.6% of lines and 94.1% of branches (at least 90% each, in CI);
 mutants 86.7% and 75.0% caught (bars 85% and 70%), with the survivors listed in the sign-off
 report; equivalence and the RTL comparison pass; our four-state check finds all 36 control output
-bits known after reset.
+bits known after reset. The block is about 35% above the planned 32,000 placed instances, because
+each TT synthesizes to about 9,100 cells against the planned 6,500 (see the specification).
 
-The runs are listed in [runs/README.rst](runs/README.rst). CI takes about 15 minutes.
+The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
+that `signoff run --record` wrote in release-2. CI takes 13 to 25 minutes, depending on the load of the machine.
 
 ## Documents
 
