@@ -3,9 +3,13 @@ include = "signoff/hub_repeater_tt.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed database to judge; an earlier one (such as 6_route) serves to compare the flow's own timing
+[vars]
+stage = "7_final"
+
 [files]
 synth = "build/synth/hub_repeater_tt.v"
-odb = "build/pnr/7_final.odb"
+odb = "build/pnr/$stage.odb"
 gds = "build/pnr/7_final.gds"
 
 [[macro]]
