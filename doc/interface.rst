@@ -393,9 +393,17 @@ Hub controller link
 -------------------
 
 Both directions are byte streams with valid and ready on core_clk. A byte moves on a rising edge
-where valid and ready are both high. The sender holds data, last and valid from the moment it raises
-valid until the byte is taken, and it never withdraws valid. Frames are stored whole in the block
-in both directions.
+where valid and ready are both high. The sender raises valid as soon as it has a byte and never
+waits for ready to do so. The receiver may wait for valid before it raises ready, and it may also
+hold ready high while no byte is offered. Once valid is high, the sender holds data, last and valid
+unchanged until the byte is taken, and it never withdraws valid. Only a core reset clears
+hc_out_valid early. Frames are stored whole in the block in both directions.
+
+On hc_out the block is the sender. A frame that has been stored in buffer 0 therefore shows its
+first byte on hc_out_valid while hc_out_ready is still low, and a controller that raises
+hc_out_ready only once it has seen hc_out_valid, byte by byte, takes every frame. On
+hc_in the controller is the sender and must follow the same rule. The block holds hc_in_ready
+high whenever buffer 1 is free, whether or not a byte is offered.
 
 .. list-table::
    :header-rows: 1

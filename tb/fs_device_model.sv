@@ -14,14 +14,27 @@ module fs_device_model #(
   bit  enabled = 0;
   bit  watch = 0;
   bit [6:0] address = 7'd1;
-  int  turnaround_bits = 4;
+
+  // The device's own bit rate is off by rate_error (a fraction, +0.0025 is 0.25% fast).
+  // USB 2.0 lets a device answer 2 to 6.5 bit times after the EOP. With turnaround_step
+  // set, each answer comes that much later than the one before, wrapping within that
+  // range, so that answers start at every phase of the TT's bit clock.
+  real rate_error = 0.0;
+  real turnaround_bits = 4.0;
+  real turnaround_step = 0.0;
 
   function automatic int cycles_per_bit();
     return low_speed ? 80 : 10;
   endfunction
 
-  function automatic real bit_time_ns();
+  // Bit time of the TT, which sends at the nominal rate
+  function automatic real nominal_bit_ns();
     return low_speed ? 666.667 : 83.333;
+  endfunction
+
+  // Bit time of the device's own packets
+  function automatic real bit_time_ns();
+    return nominal_bit_ns() / (1.0 + rate_error);
   endfunction
 
   fs_record received[$];
@@ -89,7 +102,7 @@ module fs_device_model #(
     record.last_bits = last_width;
     record.first_cycle = first_cycle;
     record.last_cycle = core_cycle;
-    record.end_ns = last_core_edge_ns + (last_width + 3) * bit_time_ns();
+    record.end_ns = last_core_edge_ns + (last_width + 3) * nominal_bit_ns();
     if (fs_decode(bits, bytes, reason)) begin
       record.packet = from_bytes(bytes);
       if (!record.packet.crc_ok())
@@ -125,6 +138,11 @@ module fs_device_model #(
     fs_answer item;
     fs_record record;
     real start_ns = after_ns + turnaround_bits * bit_time_ns();
+    if (turnaround_step > 0.0) begin
+      turnaround_bits += turnaround_step;
+      if (turnaround_bits > 6.5)
+        turnaround_bits -= 4.5;
+    end
     if (answers[last_token_endp].size() == 0)
       item = default_answer();
     else

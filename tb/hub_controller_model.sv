@@ -1,5 +1,6 @@
 // Hub controller on the hc_ link, with stalls on both directions
 module hub_controller_model (
+  input  logic       reset_n,
   input  logic [7:0] hc_out_data,
   input  logic       hc_out_valid,
   input  logic       hc_out_last,
@@ -17,6 +18,19 @@ module hub_controller_model (
   int ready_low_cycles = 0;
   int ready_random_percent = 0;
   bit enable = 0;
+
+  // With ready_after_valid set, hc_out_ready stays low until hc_out_valid has been
+  // high for 0 to 3 cycles, for every byte, as a sink may do
+  bit ready_after_valid = 0;
+  int valid_waited = 0;
+  int wait_wanted = 0;
+
+  // hc_out as last seen, for the hold rule of the sender
+  bit seen_valid = 0;
+  bit seen_taken = 0;
+  bit [7:0] seen_data;
+  bit seen_last;
+  string errors[$];
 
   // In direction: frames to the hub
   byte_queue in_pending[$];
@@ -44,12 +58,34 @@ module hub_controller_model (
       hc_out_ready = 1'b0;
       hc_in_valid = 1'b0;
       in_beat = 0;
+      seen_valid = 0;
       return;
+    end
+
+    // A byte offered and not taken stays on hc_out unchanged, unless a core reset clears it
+    if (reset_n !== 1'b1)
+      seen_valid = 0;
+    if (seen_valid && !seen_taken) begin
+      if (hc_out_valid !== 1'b1)
+        errors.push_back("hc_out_valid fell before its byte was taken");
+      else if (hc_out_data !== seen_data || hc_out_last !== seen_last)
+        errors.push_back($sformatf("hc_out changed from %02h (last %b) to %02h (last %b) before it was taken",
+                                   seen_data, seen_last, hc_out_data, hc_out_last));
     end
 
     if (ready_low_cycles > 0) begin
       hc_out_ready = 1'b0;
       ready_low_cycles--;
+    end else if (ready_after_valid) begin
+      if (hc_out_valid === 1'b1)
+        valid_waited++;
+      else
+        valid_waited = 0;
+      hc_out_ready = valid_waited > wait_wanted;
+      if (hc_out_ready) begin
+        valid_waited = 0;
+        wait_wanted = $urandom % 4;
+      end
     end else if (ready_random_percent > 0) begin
       hc_out_ready = ($urandom % 100) >= ready_random_percent;
     end else begin
@@ -86,6 +122,10 @@ module hub_controller_model (
     end
 
     in_beat = hc_in_valid && hc_in_ready === 1'b1;
+    seen_valid = hc_out_valid === 1'b1;
+    seen_taken = hc_out_ready;
+    seen_data = hc_out_data;
+    seen_last = hc_out_last;
     if (hc_out_ready && hc_out_valid === 1'b1) begin
       out_bytes.push_back(hc_out_data);
       if (hc_out_last === 1'b1) begin

@@ -11,8 +11,15 @@ module hub_repeater_tt_tb;
   // USB 2.0 allows a device 192 bit times from the end of the host's EOP to its SYNC
   localparam int RESPONSE_CYCLES = 48;
 
+  // USB 2.0 bit-rate tolerances of full-speed and low-speed devices
+  localparam real FS_RATE_TOLERANCE = 0.0025;
+  localparam real LS_RATE_TOLERANCE = 0.015;
+
   // Host traffic keeps this far from the next SOF, clear of EOF1
   localparam int GUARD_CYCLES = 300;
+
+  // The design's latency is 4.5 to 6.5 cycles (Ports and registers, Transmit)
+  localparam real LATENCY_MIN_CYCLES = 4.5;
 
   // Run settings
   string test_name = "workload";
@@ -254,6 +261,7 @@ module hub_repeater_tt_tb;
   );
 
   hub_controller_model hc (
+    .reset_n      (core_rst_n),
     .hc_out_data  (hc_out_data),
     .hc_out_valid (hc_out_valid),
     .hc_out_last  (hc_out_last),
@@ -306,6 +314,7 @@ module hub_repeater_tt_tb;
   real idle_start_ns = 0.0;
   real idle_end_ns = 0.0;
   bit workload_figures = 0;
+  bit idle_window = 0;
 
   task automatic finish_run();
     if (repeated_packets > 0) begin
@@ -605,6 +614,11 @@ module hub_repeater_tt_tb;
           latency_min = latency;
         if (latency > 7.0)
           fail($sformatf("%s: latency %.2f cycles at the end of SYNC", where, latency));
+
+        // An EB that starts reading below 12 bits of fill repeats the packet early
+        if (latency < LATENCY_MIN_CYCLES)
+          fail($sformatf("%s: latency %.2f cycles at the end of SYNC, below %.1f", where, latency,
+                         LATENCY_MIN_CYCLES));
       end
     end
     if (compared > sync_end && highest - lowest > drift_max)
@@ -682,6 +696,9 @@ module hub_repeater_tt_tb;
     port_expectation item = pop_expectation(port);
     if (verbose)
       note($sformatf("port %0d sent %s", port, stream_text(seen)));
+    if (idle_window && (item == null || item.kind != EXPECT_REPEAT || item.source.packet == null ||
+                        item.source.packet.pid != PID_SOF))
+      fail($sformatf("port %0d sent %s in the idle window, which carries SOFs only", port, stream_text(seen)));
     if (item == null) begin
       fail($sformatf("port %0d: unexpected packet %s", port, stream_text(seen)));
       return;
@@ -766,6 +783,8 @@ module hub_repeater_tt_tb;
     stream.id = next_stream_id++;
     if (verbose && stream.packet != null)
       note($sformatf("host sends %s", stream.packet.describe()));
+    if (idle_window && (stream.packet == null || stream.packet.pid != PID_SOF))
+      fail("the host sent a packet other than an SOF in the idle window");
     if (stream.packet != null)
       response = model.host_packet(stream.packet);
     for (int p = 1; p < 4; p++)
@@ -1220,7 +1239,20 @@ module hub_repeater_tt_tb;
     return text;
   endfunction
 
+  // A frame waiting for the controller must show on hc_out_valid with hc_out_ready low,
+  // because a valid/ready sender never waits for ready
+  int out_unoffered_cycles = 0;
+
   function automatic void check_link();
+    while (hc.errors.size() != 0)
+      fail(hc.errors.pop_front());
+    if (core_rst_n === 1'b1 && hc.enable && model.out_frames.size() != 0 && hc_out_valid !== 1'b1 &&
+        hc_out_ready !== 1'b1)
+      out_unoffered_cycles++;
+    else
+      out_unoffered_cycles = 0;
+    if (out_unoffered_cycles == 400)
+      fail("a frame for the controller waits with hc_out_valid low until hc_out_ready rises");
     while (hc.out_frames.size() != 0) begin
       byte_queue frame;
       byte_queue wanted;
@@ -1266,7 +1298,21 @@ module hub_repeater_tt_tb;
     check_transmit();
     check_translators();
     check_link();
+    if (idle_window)
+      check_idle();
   end
+
+  // Nothing but SOFs in the idle window of the workload
+  function automatic void check_idle();
+    if (dn1_tx_fs_valid !== 1'b0 || dn2_tx_fs_valid !== 1'b0 || dn3_tx_fs_valid !== 1'b0)
+      fail("FS byte strobe in the idle window");
+    if (hc_out_valid !== 1'b0 || hc_in_valid !== 1'b0)
+      fail("hub link traffic in the idle window");
+    if (apb_psel !== 1'b0)
+      fail("APB access in the idle window");
+    if (dn1_rx_active !== 1'b0 || dn2_rx_active !== 1'b0 || dn3_rx_active !== 1'b0)
+      fail("a downstream packet in the idle window");
+  endfunction
 
   always @(negedge core_clk) begin
     phy_up.sample(core_cycle, last_posedge_ns);

@@ -261,6 +261,17 @@
     check_port_outputs();
   endtask
 
+  // Device bit rates off by the given fractions, and answers at turnaround times
+  // that step through the TT's bit clock
+  task automatic device_clocks(real error1, real error2, real error3);
+    dev1.rate_error = error1;
+    dev2.rate_error = error2;
+    dev3.rate_error = error3;
+    dev1.turnaround_step = 0.7;
+    dev2.turnaround_step = 0.7;
+    dev3.turnaround_step = 0.7;
+  endtask
+
   task automatic clear_translators();
     for (int n = 1; n < 4; n++)
       reg_write(tt_ctrl_address(n), 32'h1);
@@ -273,6 +284,7 @@
   task automatic test_workload();
     tt_entry entries[6];
     tt_entry bulk_in;
+    int sofs_before;
     watchdog_ns = 1.5e6;
     set_rx_clock(0, 0, 500.0, 0.1);
     set_rx_clock(1, 1, -500.0, 0.1);
@@ -320,9 +332,20 @@
     dev3.answer(4'd5, PID_DATA1, ones_runs_bytes(64, 7));
     start_split(3, ET_BULK, PID_IN, 7'd33, 4'd5, PID_DATA0, no_bytes(), bulk_in);
     complete_split(1, ET_BULK, PID_OUT, 7'd31, 4'd2);
+
+    // Frames to and from the hub controller while the TTs run. The rounds end well
+    // inside this microframe, so the complete-splits still go two SOFs on.
+    sofs_before = sofs_sent;
+    hub_link_round(160);
+    hub_link_round(170);
+    if (sofs_sent != sofs_before)
+      fail("the hub link rounds ran into the next microframe");
     wait_sofs(2);
     complete_periodic(1, ET_INTERRUPT, PID_IN, 7'd31, 4'd1, entries[3]);
     complete_periodic(3, ET_INTERRUPT, PID_OUT, 7'd33, 4'd1, entries[5]);
+
+    // More hub link traffic while the TTs run their bulk and control transactions
+    hub_link_round(180);
     for (int i = 0; i < 3; i++)
       wait_entry(entries[i]);
     wait_fs_idle(2);
@@ -336,31 +359,52 @@
 
     // Idle: link up at high speed, SOFs only, TTs empty. The window holds one SOF.
     clear_translators();
+    reg_check(REG_LINK_STATUS, "before the idle window");
     ports_to_hs();
     wait_sofs(1);
     idle_start_ns = $realtime;
+    idle_window = 1;
     wait_sofs(1);
+    idle_window = 0;
     idle_end_ns = $realtime;
+    for (int n = 1; n < 4; n++)
+      expect_register(tt_status_address(n), 32'h0, 32'h0001_033f, $sformatf("TT%0d after the idle window", n));
+    reg_check(REG_LINK_STATUS, "after the idle window");
     workload_figures = 1;
   endtask
 
+  // The hub's own endpoint: a SETUP and a 64-byte OUT for the controller, and a
+  // 64-byte frame from it that the host reads and acknowledges
+  task automatic hub_link_round(int seed);
+    byte_queue frame = with_header(8'h31, pattern_bytes(64, seed));
+    hub_out(PID_SETUP, 4'd0, pattern_bytes(8, seed + 1));
+    hub_out(PID_OUT, 4'd1, pattern_bytes(64, seed + 2));
+    hc.send_frame(frame);
+    hc_frame_stored(frame);
+    hub_in(4'd1);
+    host_ack_hub();
+  endtask
+
   // Receive and core clocks at opposite 500 ppm extremes, 1024-byte packets
-  // with worst-case stuffing, both ways, the start phase swept over a cycle
+  // with worst-case stuffing from every port, the start phase swept over a cycle.
+  // Each packet moves the receive edges on by 3/32 of a period, a round by 3/8,
+  // so that each port's eight packets start at eight phases spread over the cycle.
   task automatic test_ppm(real rx_ppm);
     byte_queue ones = filled_bytes(1024, 8'hff);
+    real phase_step = period_ns * 3.0 / 32.0;
     watchdog_ns = 1.5e6;
     for (int p = 0; p < 4; p++)
       set_rx_clock(p, 0, rx_ppm, 0.1);
     sof_interval_cycles = 15000.0 * (1.0 + core_ppm * 1.0e-6) / (1.0 + rx_ppm * 1.0e-6);
     note($sformatf("SOF interval %.2f core cycles", sof_interval_cycles));
     bring_up(0);
-    for (int step = 0; step < 8; step++) begin
-      int port = step % 3 + 1;
+    for (int round = 0; round < 8; round++) begin
       host_window(2600);
-      shift_rx_phase(0, period_ns / 8.0);
-      host_send(make_token(PID_OUT, 7'(20 + port), 4'd1), 32, 8, 0);
+      shift_rx_phase(0, phase_step);
+      host_send(make_token(PID_OUT, 7'(21 + round % 3), 4'd1), 32, 8, 0);
       host_send(make_data(PID_DATA0, ones), 32, 8, 1);
-      hs_in(port, 7'(20 + port), 4'd2, ones, 8, period_ns / 8.0);
+      for (int port = 1; port < 4; port++)
+        hs_in(port, 7'(20 + port), 4'd2, ones, 8, phase_step);
     end
     wait_all_done();
   endtask
@@ -906,6 +950,7 @@
     bring_up(0);
     warm_up();
     ports_to_tt_mode(SPEED_FS, SPEED_FS, SPEED_LS);
+    device_clocks(FS_RATE_TOLERANCE, -FS_RATE_TOLERANCE, -LS_RATE_TOLERANCE);
 
     // DATA0 with the single byte 0xFF is 42 bits: five bytes and one of 2 bits
     dev1.answer(4'd1, PID_ACK, no_bytes());
@@ -1133,6 +1178,7 @@
     watchdog_ns = 1.5e6;
     bring_up(6, 1);
     ports_to_tt_mode(SPEED_FS, SPEED_FS, SPEED_LS);
+    device_clocks(-FS_RATE_TOLERANCE, FS_RATE_TOLERANCE, LS_RATE_TOLERANCE);
     for (int n = 1; n < 4; n++)
       fs_sofs[n] = 0;
     frames = frame_starts;
@@ -1252,9 +1298,10 @@
     tt_entry table3[$];
     tt_entry late[$];
     tt_entry entry;
-    watchdog_ns = 1.6e6;
+    watchdog_ns = 2.5e6;
     bring_up(7, 1);
     ports_to_tt_mode(SPEED_FS, SPEED_FS, SPEED_FS);
+    device_clocks(FS_RATE_TOLERANCE, -FS_RATE_TOLERANCE, FS_RATE_TOLERANCE);
 
     // TT1 full, then a 25th start-split that finds no free descriptor and is
     // dropped. TT2 with ten descriptors, TT3 with 22 and a STALL in descriptor 20.
@@ -1286,6 +1333,7 @@
     // complete-split microframe (none starts in microframe 7), and from the
     // fifth on the TT must drop them unrun.
     configure_port(3, 1, SPEED_LS);
+    dev3.rate_error = -LS_RATE_TOLERANCE;
     wait_cycles(40);
     for (int i = 1; i <= 7; i++) begin
       dev3.answer(4'(i), PID_DATA0, pattern_bytes(8, 140 + i));
@@ -1303,10 +1351,58 @@
     wait_fs_idle(3);
     for (int i = 5; i <= 7; i++)
       complete_split(3, ET_INTERRUPT, PID_IN, 7'd33, 4'(i));
-
     clear_translators();
+
+    // Every entry of each TT's bulk table, one TT at a time, with the device clocks
+    // at the other extreme
+    configure_port(3, 1, SPEED_FS);
+    device_clocks(-FS_RATE_TOLERANCE, FS_RATE_TOLERANCE, -FS_RATE_TOLERANCE);
+    wait_cycles(40);
+    for (int n = 1; n < 4; n++) begin
+      fill_bulk_table(n);
+      clear_translators();
+    end
     ports_to_hs();
     warm_up();
+  endtask
+
+  // A TT with all ten bulk buffers, its two reserved ones and the eight shared ones,
+  // holds ten IN endpoints, one in each entry of its bulk table. They first run in the
+  // order they were taken. Then each runs again, from the last taken down, and the next
+  // one is started only once the one before it runs, so that the round-robin always
+  // wraps to the lowest pending entry, and so reaches every entry that way too.
+  task automatic fill_bulk_table(int n);
+    tt_entry entries[$];
+    tt_entry entry;
+    bit [6:0] address = 7'(30 + n);
+    for (int i = 0; i < 10; i++) begin
+      if (i % 2 == 0)
+        device_answer(n, 4'(i + 1), PID_DATA0, pattern_bytes(1, 150 + i));
+      else
+        device_answer(n, 4'(i + 1), PID_NAK, no_bytes());
+      start_split(n, ET_BULK, PID_IN, address, 4'(i + 1), 0, no_bytes(), entry);
+      entries.push_back(entry);
+    end
+    expect_register(tt_status_address(n), 32'h200, 32'h300, $sformatf("TT%0d with ten bulk buffers", n));
+    foreach (entries[i])
+      wait_entry(entries[i]);
+    for (int i = 0; i < 10; i++)
+      complete_split(n, ET_BULK, PID_IN, address, 4'(i + 1));
+
+    for (int i = 9; i >= 0; i--) begin
+      int started = fs_transactions[n];
+      if (i % 2 == 0)
+        device_answer(n, 4'(i + 1), PID_NAK, no_bytes());
+      else
+        device_answer(n, 4'(i + 1), PID_DATA1, pattern_bytes(2, 160 + i));
+      start_split(n, ET_BULK, PID_IN, address, 4'(i + 1), 0, no_bytes(), entries[i]);
+      for (int waited = 0; fs_transactions[n] == started && waited < 20000; waited++)
+        @(posedge core_clk);
+    end
+    foreach (entries[i])
+      wait_entry(entries[i]);
+    for (int i = 9; i >= 0; i--)
+      complete_split(n, ET_BULK, PID_IN, address, 4'(i + 1));
   endtask
 
   // Low-speed keep-alive: SE0 for two low-speed bit times (160 cycles), then J for one (80)
@@ -1509,6 +1605,17 @@
     hub_out(PID_OUT, 4'd0, no_bytes());
     wait_cycles(100);
     reg_check(REG_LINK_STATUS, "zero-length frame taken");
+
+    // A controller that raises hc_out_ready only once it sees hc_out_valid, byte by byte.
+    // The hub must offer each byte without waiting for ready.
+    hc.ready_after_valid = 1;
+    hub_out(PID_SETUP, 4'd0, pattern_bytes(8, 89));
+    hub_out(PID_OUT, 4'd3, pattern_bytes(64, 90));
+    hub_out(PID_OUT, 4'd0, no_bytes());
+    hub_out(PID_OUT, 4'd3, pattern_bytes(13, 91));
+    wait_cycles(100);
+    reg_check(REG_LINK_STATUS, "frames taken by a controller that waits for valid");
+    hc.ready_after_valid = 0;
     warm_up();
   endtask
 
