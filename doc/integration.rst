@@ -66,7 +66,8 @@ Pins and placement
      - dn1\_ northmost, then dn2\_ and dn3\_ (102 pins)
      - Downstream PHYs in port order
    * - South
-     - apb_* in the west half, then test_mode, scan_en, scan_in and scan_out (101 pins)
+     - apb_* in the west half, then scan_out, scan_en, scan_in and test_mode, west to east
+       (101 pins)
      - APB master, test controller
    * - North
      - No signal pins
@@ -94,49 +95,506 @@ timing should use it.
 Every input is budgeted for a driver no weaker than sg13g2_buf_4 and every output for a load of at
 most 20 fF. A longer wire on the chip needs a buffer.
 
-Power
+Test
+----
+
+The block has full scan, with eight chains on scan_in[7:0] and scan_out[7:0], no compression and
+no memory BIST. Every flop is a scan flop (sg13g2_sdfrbpq and sg13g2_sdfrbp), and
+the chains are stitched by location after global placement. The figures below are from run
+release-2, from the flow's stitching report and the scan shift simulation of the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 16 32
+
+   * - Chain
+     - Scan-in
+     - Scan-out
+     - Flops
+     - Lockup latches
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - 807
+     - 3
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - 807
+     - 6
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - 807
+     - 2
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - 807
+     - 3
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - 807
+     - 2
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - 807
+     - 3
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - 807
+     - 3
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - 805
+     - 3
+   * - Total
+     -
+     -
+     - 6,454
+     - 25
+
+A load therefore takes 807 shift cycles, 32.3 us at 25 MHz. Every chain begins and ends on
+core_clk flops, and flops of the receive and APB trees sit in the middle of chains. Wherever a
+chain passes from one clock tree to another, a lockup latch (sg13g2_dllrq_1) follows the last flop
+of the first tree. It is open while that flop's clock is low and holds the bit through the high
+phase, so skew between the two trees cannot cause a shift-through. The latches add no shift
+cycle. A synchronizer's two stages always sit next to each other in a chain, and no chain ends on
+a first stage. The scan chain description (see Hand-off views) gives the order of every chain.
+
+Protocol
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Phase
+     - test_mode
+     - scan_en
+     - core_clk
+   * - Functional
+     - 0
+     - 0
+     - 120 MHz from the PLL
+   * - Shift
+     - 1
+     - 1
+     - 25 MHz (40 ns) from the tester
+   * - Capture
+     - 1
+     - 0
+     - One or more pulses at the 25 MHz timing
+
+test_mode is static. While it is high, a clock_mux at the root of each receive tree and of the APB
+tree selects core_clk, every root clock gate is forced open through its test enable, and every
+reset_sync output is held inactive. Every flop then runs from the core_clk pin, so the chip's
+tester drives only that one clock. The muxes have no glitch protection, so test_mode should be
+changed with the clocks stopped. Because test_mode overrides every reset, the block ignores its
+reset pins in test. To leave test, assert core_rst_n, apb_presetn and every P_rx_rst_n, clear
+test_mode, and then release the resets.
+
+scan_en is not timed as a signal. It is held constant in both modes of the SDC, and reaches the
+6,454 scan enables through a buffer tree of up to 4.96 ns at the slow corner (measured on the
+release-2 layout with its extracted parasitics). To avoid a race with the clock, the tester must
+change scan_en only on a falling edge of core_clk, which leaves 20 ns before the next rising edge.
+
+The scan ports are timed against core_clk in both modes, with a quarter of the 40 ns period
+outside the block on each side, counted from the clock's mean arrival at the block's registers.
+scan_in may change up to 10 ns after a rising edge of core_clk. scan_out is valid 10 ns before the
+next rising edge and holds until that edge. On the release-2 layout scan_out settles at most
+4.03 ns after the rising edge at the core_clk pin (slow corner).
+
+During shift and capture the tester must hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Pins
+     - Held at
+   * - test_mode
+     - 1 throughout
+   * - scan_en
+     - 1 while shifting, 0 for capture, changed on a falling edge of core_clk
+   * - core_rst_n, apb_presetn, P_rx_rst_n
+     - Any steady level (test_mode overrides them). The scan shift simulation holds them inactive.
+   * - P_rx_clk, apb_pclk
+     - Need not run, because the muxes replace them with core_clk
+   * - Other inputs
+     - Any steady level while shifting, and the pattern's values for capture. An input that the
+       tester cannot reach must be held at a known level and declared to ATPG. The scan shift
+       simulation holds them at 0.
+
+The outputs follow the chains' contents during shift and capture, so the PHYs, the hub controller
+and the APB master must ignore them while test_mode is high. The SRAMs' control inputs also come
+from chain flops, so the SRAMs are read and written at random during a test and their contents
+are lost.
+
+Capture
+~~~~~~~
+
+In capture every domain is clocked from the core_clk pin, so one capture pulse captures in all of
+them. ATPG should see a single capture clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Functional clock
+     - Trees, all fed from core_clk in test
+     - Scan flops
+   * - core_clk
+     - The ungated tree (272), stream_clk (36), codec_clk (290), link_clk (484), regs_clk (78)
+       and the three TT gates (1,660 each)
+     - 6,140
+   * - up_rx_clk, dn1_rx_clk to dn3_rx_clk
+     - The ungated branch (5) and the EB gate (61) of each port, behind its clock_mux
+     - 4 x 66
+   * - apb_pclk
+     - The APB root (8) and u_apb_gate (42), behind its clock_mux
+     - 50
+
+The shift mode of the SDC also times capture. The kit's scan flops have unconditioned setup and
+hold arcs on D as well as on SCD, so sign-off's shift mode times the functional paths at 40 ns on
+the single clock too, the crossings between domains included. A timing session on the release-2
+layout showed the D pins and the synchronizers' first stages among its endpoints. Sign-off in
+release-2 gives +3.200 ns of setup in shift and +0.152 ns of hold at the slow corner (+0.014 ns at
+the fast corner). No mode times capture at 120 MHz, so only slow-speed (stuck-at) patterns are
+supported. The SRAMs are black boxes to the chains. Their inputs are driven and their outputs
+captured by chain flops, so ATPG should treat A_DOUT as unknown unless it models the SRAMs.
+
+The chains were checked in release-2 by ``make scan-shift``. It traces each chain in the final
+netlist from scan_in to scan_out and then shifts a walking 1, a walking 0, 0101, 0011 and a
+pseudo-random stream through all eight chains at once (5,002 cycles, Verilator, zero delay, the
+kit's cell functions). Every chain had the length and end flops of the stitching report, and there
+were 0 mismatches. Capture and ATPG patterns were not simulated.
+
+SRAMs
 -----
 
-The supply pins are the block's TopMetal2 straps (VDD and VSS). The block's grid uses TopMetal1 and
-TopMetal2, with Metal5 straps over the SRAMs only, and signals route on Metal2 to Metal5, so chip
-routing may cross the block only where its LEF leaves TopMetal1 and TopMetal2 free.
+The seven SRAMs are the kit's single-port macros, each behind a wrapper (sram_512x32 and
+sram_256x32) that ties the pins the design does not use.
 
-The static IR drop inside the block is budgeted at 2% of each rail (24 mV of 1.20 V) at the typical
-corner, from the TopMetal2 pins to the cells. The drop in the chip's grid up to those pins adds to
-it, so the chip must keep its own share within whatever is left of its overall budget. The block's
-current follows from the power of the workload run on the routed netlist, which the README's
-target table gives with the block's own drop.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macro pins
+     - Tied to
+     - Note
+   * - A_BIST_EN
+     - 0
+     - The functional port is always selected.
+   * - A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM
+     - 0
+     - Not reachable from any block pin.
+   * - A_DLY
+     - 1
+     - The kit's recommended setting for the internal timing.
+   * - A_BM
+     - All ones
+     - Every write is a whole 32-bit word.
+   * - A_REN
+     - The inverse of A_WEN
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Instance
+     - Macro
+     - Placement
+   * - u_bulk_buffer.u_sram.u_macro
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - North row, westmost, R0
+   * - u_tt2.u_ss_buffer.u_macro, u_tt1.u_ss_buffer.u_macro, u_tt1.u_cs_buffer.u_macro
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - North row, west to east after it, R0
+   * - u_tt2.u_cs_buffer.u_macro, u_tt3.u_ss_buffer.u_macro, u_tt3.u_cs_buffer.u_macro
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - South row, west to east, flush with the east edge, MX
+
+The block has no memory BIST, and as delivered the SRAM arrays have no production test through
+it. The BIST ports are tied off inside the wrappers, no block pin reaches them, and no register
+reads or writes the SRAMs. Scan covers only the logic around them. Functional traffic (split
+transactions and bulk buffers) writes and reads only the words that it uses. A memory test of the
+chip therefore needs a revision of the block that brings each macro's BIST port (A_BIST_EN,
+A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN and A_BIST_BM) and its
+A_DOUT to block pins, or to a BIST controller inside the block. Until then the SRAMs' test is the
+chip's decision.
+
+Physical
+--------
+
+Outline and keep-outs
+~~~~~~~~~~~~~~~~~~~~~
+
+The abstract LEF obstructs every layer from Metal1 to TopMetal2 over the whole block, so chip
+routing never crosses it. Signal pins sit on the die edge, on Metal3 on the west and east edges
+and on Metal2 on the south edge, and chip wires reach them from outside. The rows stop 20.16 um
+inside the east and west edges and 22.68 um inside the north and south edges, where the supply ring
+runs, so chip cells may abut the block.
+
+Inside the block the floorplan keeps these areas free. They are fixed and need nothing from the
+chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Keep-out
+     - Reason
+   * - The 20.16 um channels between macros in a row (hard placement blockage)
+     - Dead ends for routing
+   * - 20 um in front of each macro's pin edge (soft, buffers and repair cells only)
+     - Access to the SRAM pins
+   * - 3 um around every macro (rows cut back)
+     - The SRAMs' NWell and Metal1 shapes reach their edges
+   * - 20 um between the macro rows and the nearest signal pin
+     - Pin access beside the macros
+
+Supply
+~~~~~~
+
+The block has one supply, VDD and VSS. The SRAMs' VDD and VDDARRAY join VDD inside the block. The
+grid is a ring of TopMetal1 and TopMetal2 (5 um wide, 2 um apart), Metal1 rails, TopMetal1
+vertical and TopMetal2 horizontal straps (2.2 um wide at a 75.6 um pitch), and Metal5 straps over
+the SRAMs only. The supply pins are the TopMetal2 shapes, 19 for each net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Net
+     - TopMetal2 pin shapes
+     - x extent
+   * - VDD
+     - 17 straps at y = 72.98 + 75.6 k um (k = 0 to 16), and the outer ring's north and south sides
+     - 3.66 to 1,936.02 um
+   * - VSS
+     - 17 straps at y = 35.18 + 75.6 k um (k = 0 to 16), and the inner ring's north and south sides
+       (10.66 to 1,929.02 um)
+     - 3.66 to 1,936.02 um
+
+TopMetal2 is the kit's top layer and is obstructed over the block, so the chip can feed the straps
+only at their east and west ends. The chip's horizontal TopMetal2 straps should therefore line up
+with the block's at the same y and net, and join them at both edges.
+
+Power at each corner
+~~~~~~~~~~~~~~~~~~~~
+
+These figures are from ``make power-report`` on the release-2 layout. Each corner was read in an
+OpenROAD session of its own with that corner's Liberty, the final netlist and its SPEF, and the
+activity of test=workload simulated on the final netlist at 120 MHz, over the workload's load and
+idle windows (see Workload below). Every corner reads the nominal SPEF, without the 12% more or
+less wire capacitance at which sign-off times the slow and fast corners. The activity comes from a
+zero-delay simulation, so glitch power is not counted. The SRAMs' fast view is at -55 C.
+
+.. list-table:: Power in mW, make power-report on the release-2 layout
+   :header-rows: 1
+   :widths: 24 16 16 16 16 12
+
+   * - Corner
+     - Full load, cells
+     - Full load, total
+     - Idle, cells
+     - Idle, total
+     - Idle / full load, cells
+   * - slow_1p08V_125C
+     - 30.786
+     - 30.976
+     - 3.975
+     - 3.984
+     - 12.9%
+   * - typ_1p20V_25C
+     - 38.868
+     - 39.026
+     - 4.986
+     - 4.987
+     - 12.8%
+   * - fast_1p32V_m40C
+     - 48.300
+     - 48.516
+     - 6.235
+     - 6.238
+     - 12.9%
+
+The totals add the seven SRAMs, at most 0.216 mW. Leakage of the cells in idle is 0.050 mW at the slow
+corner, 0.011 mW at the typical and 0.025 mW at the fast corner.
+
+The specification's idle limit (15% of full load, standard cells) is checked at the typical
+corner. The highest supply current is at full load at the fast corner, 48.5 mW at 1.32 V, or
+36.8 mA. Power in shift and capture was not measured.
+
+Workload
+~~~~~~~~
+
+Full load is the load window of test=workload, not every flop in every cycle. It runs from the
+first SOF after bring-up to the end of the last split, about 385 us or three microframes, with the
+core clock at 120 MHz, the receive clocks of up and dn2 at +500 ppm and of dn1 and dn3 at -500 ppm,
+and apb_pclk at 50 MHz. The table below follows test=workload as it stands in release-2. A change
+to the workload changes the power figures above, and both must then be brought up to date
+together.
+
+.. list-table:: Load window of test=workload (release-2)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - What the load window carries
+   * - u_frame_timer
+     - An SOF every 125 us.
+   * - u_rx_up, u_rx_dn1 to u_rx_dn3, u_repeater, u_tx_up, u_tx_dn1 to u_tx_dn3
+     - For each downstream port, a 1024-byte OUT from the host and a 1024-byte IN from the port,
+       with their tokens, at high speed. Then a burst at the shortest interpacket gap (8 nibbles):
+       three OUT tokens and 200-byte DATA0 and DATA1 from the host, then 100-byte DATA0, ACK and
+       100-byte DATA1 from dn2. Every host packet is repeated to all three ports.
+   * - u_hs_decoder, u_hs_encoder
+     - Every packet above, the start-splits and complete-splits below, and the TTs' replies.
+   * - u_tt1
+     - Interrupt IN, 8 bytes (complete-split SRAM), and bulk OUT, 64 bytes (bulk buffer).
+   * - u_tt2
+     - Isochronous OUT, 64 bytes (start-split SRAM), and bulk IN, 64 bytes (bulk buffer).
+   * - u_tt3
+     - Interrupt OUT, 4 bytes (start-split SRAM), control SETUP, 8 bytes, and bulk IN, 64 bytes of
+       long runs of ones that force bit stuffing (bulk buffer).
+   * - u_fs_codec1 to u_fs_codec3
+     - The full-speed transactions of those splits, with ports 1 to 3 at full speed.
+   * - u_bulk_buffer
+     - The bulk and control splits of all three TTs.
+   * - u_hub_link
+     - Nothing. No packet is addressed to the hub controller.
+   * - u_apb_regs
+     - PORTn_CTRL writes that switch the ports to full speed.
+
+The idle window is one microframe (125 us) in which the link is up at high speed and carries only
+SOFs, with the TTs empty. It starts after TTn_CTRL.clear_tt on all three TTs and the ports' return
+to high speed, and holds one SOF.
+
+IR drop
+~~~~~~~
+
+Sign-off's static analysis in release-2 gives a worst drop of 0.97 mV (0.08%) on VDD and 0.93 mV
+on VSS, against the specification's 2% of 1.20 V (24 mV) for this level at the typical corner. It
+used sign-off's own power of the workload, 26.0 mW at the typical corner averaged from the start of
+the load window to the end of the idle window. The sign-off configuration names no supply sources,
+so each net was fed over its 19 TopMetal2 pin shapes, each held at the ideal supply along its whole
+length.
+
+A chip grid that feeds the straps at their ends only adds the drop along them. As an estimate
+(not analysed), a strap of 2.2 x 1,932 um of TopMetal2 (0.0145 ohm per square) is 12.7 ohm. If
+the fast corner's full-load current of 36.8 mA is shared evenly by the 17 straps and drawn evenly
+along them, the middle of a strap fed from both ends lies 2.16 mA x 12.7 ohm / 8 = 3.4 mV below
+its ends. The block's own drop, scaled linearly from 21.7 mA to 36.8 mA, is about 1.6 mV. The chip
+must keep its own drop up to the strap ends within what is left of its overall budget.
+
+Antennas
+~~~~~~~~
+
+Inside the block every net passes the kit's antenna rules (sign-off antenna check, release-2). The
+release-2 layout holds 1,567 diodes (sg13g2_antennanp), one at every SRAM input pin and at every
+gate that an SRAM output drives, and the rest from the flow's antenna repair.
+
+The abstract LEF carries no antenna figures, and in release-2 only five input pins (hc_in_data[7:4]
+and hc_out_ready) have a diode inside. Every other input drives one gate directly. The chip must
+therefore protect each wire that ends at an input pin itself, with a diode next to the pin or a
+check of its own against these gate areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 26 20
+
+   * - Inputs
+     - First cell
+     - Gate area (um2)
+   * - core_clk, P_rx_clk, apb_pclk, hc_in_valid
+     - sg13g2_buf_16
+     - 1.451
+   * - core_rst_n, apb_presetn, P_rx_rst_n, apb_psel, test_mode, scan_en, hc_in_data, hc_in_last,
+       hc_out_ready, scan_in[1], scan_in[2], scan_in[3], scan_in[7]
+     - sg13g2_buf_4
+     - 0.315
+   * - P_rx_data, P_rx_valid, P_rx_active, P_rx_linestate, apb_pwrite, apb_paddr[11:2],
+       apb_pwdata[6:0], apb_pwdata[8], scan_in[0], scan_in[4], scan_in[5], scan_in[6]
+     - sg13g2_dlygate4sd3_1
+     - 0.109
+
+The 27 inputs that the design does not read (apb_penable, apb_paddr[1:0], apb_pwdata[7] and
+apb_pwdata[31:9]) reach no gate. Every output is driven by a buffer or a tie cell, whose diffusion
+protects the chip's wire.
+
+Fill
+~~~~
+
+The block carries filler cells in every free site (sg13g2_fill, 94,659 instances in release-2) and
+no decap cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) when
+they were placed. It carries no metal fill and no active or poly fill. DRC in release-2 ran the
+kit's 862 KLayout rules without the density rules and found no violation, so density was not
+checked. The chip must add fill over the block and check density on the whole chip. Fill changes
+the coupling capacitance, which the block's SPEF and Liberty do not include. DRC and LVS treat the
+SRAMs as black boxes, whose insides are the kit's.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database into build/views, and ``make signoff``
-writes the reports below beside the sign-off run.
+``make views`` builds every view from the final database into build/views. The small text views
+are committed under handoff/, each with a header line that names its generator. The large ones
+stay in the build and are delivered from it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 52 18
 
    * - View
      - Contents
-   * - GDS
-     - The full layout, SRAMs included.
-   * - LEF
-     - Outline, pins and obstructions, as the layout was made with.
-   * - Liberty
-     - One model for each mode (func and shift) at each corner (slow_1p08V_125C, typ_1p20V_25C,
-       fast_1p32V_m40C). Each is written in a session with one corner, from the mode's SDC with
-       the inputs' driving cells removed, so that no arc counts a driver twice.
-   * - SDC
-     - One for each mode, with the clocks, port delays, drivers and loads, and every crossing's
-       set_max_delay with its reason.
-   * - Netlist
-     - The final Verilog netlist.
-   * - SPEF
-     - Extracted parasitics from the kit's one (nominal) rule set.
-   * - Reports
-     - The Gray pointer bus spread, the EB timing term for each port and corner, the latency
-       measured in simulation, and the idle and full-load power figures.
+     - Committed
+   * - hub_repeater_tt.gds
+     - The full layout, SRAMs included, with filler cells and without metal fill.
+     - No
+   * - hub_repeater_tt.lef
+     - Abstract. Outline, signal pins on Metal2 and Metal3, supply pins on TopMetal2, and an
+       obstruction over the block on every layer. No antenna figures.
+     - Yes
+   * - hub_repeater_tt_MODE_CORNER.lib
+     - Timing model for each mode (func, shift) at each corner (slow, typ, fast). Each is written
+       in a session with one corner's Liberty, with the inputs' driving cells removed so that no
+       arc counts a driver twice.
+     - Yes
+   * - hub_repeater_tt_MODE.sdc
+     - The block's constraints for each mode as read by sign-off, with the clocks, port delays,
+       loads (no driving cells, since the chip's own cells drive the inputs, as in the Liberty models), and every crossing's set_max_delay with its reason.
+     - Yes
+   * - hub_repeater_tt.v
+     - The final netlist without the physical-only cells (filler cells and antenna diodes), for
+       simulation and timing. Tie cells stay.
+     - No
+   * - hub_repeater_tt_physical.v
+     - The final netlist with every instance and the supply connections, for LVS.
+     - No
+   * - hub_repeater_tt_CORNER.spef
+     - Parasitics for each corner (slow, typ, fast) from one extraction with the kit's rules, with
+       the capacitance scaled by 1.12, 1.0 and 0.88 as sign-off times the corners.
+     - No
+   * - hub_repeater_tt_scan.def
+     - The eight scan chains as a DEF SCANCHAINS section, traced in the final database from
+       scan_in to scan_out, with every flop and lockup latch in order.
+     - Yes
+   * - hub_repeater_tt_pins.csv
+     - Every signal pin with its direction, edge, layer and centre.
+     - Yes
+   * - manifest.txt
+     - Size and SHA-256 of every view of the build.
+     - No
+
+``make signoff`` writes these reports beside the sign-off run: the Gray pointer bus spread, the EB
+timing term for each port and corner, the latency measured in simulation, the clock trees, the scan
+shift simulation and the power at each corner.
 
 What the chip must provide
 --------------------------
@@ -154,5 +612,11 @@ What the chip must provide
   endpoints, and an IN to another endpoint gets NAK until that frame has been sent.
 * The hub controller writes HUB_CTRL.hub_address over APB once the status stage of SET_ADDRESS
   has completed, which it sees when hc_in_ready rises again after its zero-length status packet.
-* test_mode and scan_en tied low in functional use, and scan_in driven or tied.
-* Supply at the TopMetal2 pins within the chip's share of the IR budget.
+* test_mode and scan_en tied low in functional use, and scan_in driven or tied. In test, a tester
+  that follows the protocol under Test, and PHYs, a hub controller and an APB master that ignore
+  the block's outputs while test_mode is high.
+* A memory test for the seven SRAMs, or a decision to do without one (see SRAMs).
+* Horizontal TopMetal2 straps that join the block's supply straps at its east and west edges, with
+  the chip's own drop up to them within its share of the IR budget.
+* A diode or an antenna check of its own on every wire that ends at a block input pin.
+* Metal, active and poly fill over the block, and the density check of the whole chip.

@@ -15,6 +15,9 @@ REPORT_SPEF ?=
 CLOCK_CORNERS ?= slow fast
 report_parasitics = $(if $(REPORT_SPEF),SPEF=$(REPORT_SPEF))
 
+# Corners of the power report, each in a session of its own. The idle limit is checked at the typical one.
+POWER_CORNERS ?= slow typ fast
+
 # Activity of the workload's windows
 ACTIVITY_DIR ?= $(BUILD)/gatesim
 LOAD_VCD ?= $(ACTIVITY_DIR)/workload_load.vcd
@@ -47,7 +50,7 @@ latency-report-fault:
 
 power-report:
 	@mkdir -p $(REPORTS_DIR)
-	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) $(report_parasitics) \
+	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) $(report_parasitics) CORNERS="$(POWER_CORNERS)" \
 	  LOAD_VCD=$(LOAD_VCD) IDLE_VCD=$(IDLE_VCD) WINDOWS=$(VCD_WINDOWS) \
 	  $(REPORTS_OPENROAD) -log $(REPORTS_DIR)/power_$(REPORT_STAGE).log scripts/power_report.tcl > /dev/null || status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE|POWER|Error)' $(REPORTS_DIR)/power_$(REPORT_STAGE).log || true; \
@@ -56,7 +59,7 @@ power-report:
 
 power-report-fault:
 	@mkdir -p $(REPORT_CHECKS)
-	@BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) $(report_parasitics) \
+	@BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) $(report_parasitics) CORNERS="$(POWER_CORNERS)" \
 	  LOAD_VCD=$(LOAD_VCD) WINDOWS=$(VCD_WINDOWS) tests/cases/power_fault.sh
 
 .DEFAULT_GOAL := $(reports_saved_goal)
