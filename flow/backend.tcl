@@ -6,7 +6,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
 
 # Hold margin for repair at both corners, in ns, and for the ECO on extracted parasitics
-set hold_margin 0.08
+# The estimates take sign-off's RC corners, so the early margin only covers the estimate's error. Hold cells on
+# the receive ports cost setup on the same paths, because their delay at the slow corner is twice the fast one.
+set hold_margin 0.05
 set eco_hold_margin 0.03
 
 # Slow and fast views of the cells and the SRAMs
@@ -22,6 +24,55 @@ proc read_corners {} {
   }
 }
 
+# Wire parasitics of the sign-off corners
+# Sign-off extracts with the kit's rules and then times the slow corner with 12% more capacitance and the fast
+# corner with 12% less. The estimates here take the platform's per-layer figures with the same factors, and the
+# extracted parasitics are written once for each corner, so that repair sees what sign-off will judge.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc set_corner_rc {} {
+  global platform_dir rc_scale
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner {slow fast} {
+    set count 0
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+      set index [lsearch -exact $arguments -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset arguments $index [expr {[lindex $arguments $index] * [dict get $rc_scale $corner]}]
+      }
+      $command -corner $corner {*}$arguments
+      incr count
+    }
+    if {!$count} { error "no wire parasitics found in $platform_dir/setRC.tcl" }
+  }
+}
+
+# Extracted parasitics of one stage, nominal and for each corner
+proc write_corner_spefs {stage} {
+  global pnr_dir rc_scale
+  write_spef $pnr_dir/$stage.spef
+  set file [open $pnr_dir/$stage.spef]
+  set text [read $file]
+  close $file
+  set unit "*C_UNIT 1 PF"
+  set at [string first $unit $text]
+  if {$at < 0} { error "$pnr_dir/$stage.spef has no '$unit' line" }
+  dict for {corner scale} $rc_scale {
+    set file [open $pnr_dir/${stage}_$corner.spef w]
+    puts -nonewline $file [string replace $text $at [expr {$at + [string length $unit] - 1}] "*C_UNIT $scale PF"]
+    close $file
+  }
+}
+
+proc read_corner_spefs {stage} {
+  global pnr_dir
+  foreach corner {slow fast} { read_spef -corner $corner $pnr_dir/${stage}_$corner.spef }
+}
+
 # A database after the tree, with its port budgets taken from the built tree
 proc load_built_stage {name} {
   global pnr_dir platform_dir dont_use_cells
@@ -30,7 +81,7 @@ proc load_built_stage {name} {
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
-  source $platform_dir/setRC.tcl
+  set_corner_rc
   set_dont_use $dont_use_cells
 }
 

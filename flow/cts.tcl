@@ -6,7 +6,7 @@ source flow/backend.tcl
 read_corners
 read_db $pnr_dir/4_place.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $dont_use_cells
 
 # Scan enable and test mode trees
@@ -247,6 +247,70 @@ foreach clock [all_clocks] {
   puts [format "%s: sinks %d, earliest %.3f ns, target %.3f ns" [get_name $clock] [llength $arrivals] \
     [lindex $arrivals 0] [dict get $targets [get_name $clock]]]
 }
+
+# Sinks of one tree root, through the tree's buffers, delay cells and clock gates
+proc root_sinks {root} {
+  set sinks {}
+  set inst [[ord::get_db_block] findInst $root]
+  set nets [list [[$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp_* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc arrival_spread {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set count [llength $arrivals]
+  return [list $count [lindex $arrivals 0] [lindex $arrivals [expr {$count / 2}]] [lindex $arrivals end]]
+}
+
+# Where the spread comes from: the free tree and each gated tree, before any delay is added
+set core_sinks [dict create]
+foreach pin [sink_pins [get_clocks core_clk]] { dict set core_sinks [get_full_name $pin] 1 }
+set free_root [get_full_name [get_cells clock_free_root*]]
+foreach root [concat $free_root [lmap gate $gates {get_full_name $gate}]] {
+  set pins [lmap pin [root_sinks $root] {if {[dict exists $core_sinks [get_full_name $pin]]} {set pin} else continue}]
+  if {![llength $pins]} continue
+  puts [format "tree %s: sinks %d, arrival %.3f / %.3f / %.3f ns (earliest / median / latest)" $root {*}[arrival_spread $pins]]
+}
+
+# Root delays
+# The free registers' tree has neither a gate nor the gates' trunk ahead of it, and the gated trees differ in
+# depth and reach, so each tree's sinks come out early by about the same amount. Delay cells ahead of a tree's
+# root (the free root buffer's input, or a root gate's clock pin) move all of its sinks together, until its
+# latest sink meets the target, and the passes below then trim the rest. A later gate clock also gives its
+# enable more time.
+set root_delays 0
+foreach root [concat $free_root [lmap gate $root_gates {get_full_name $gate}]] {
+  set pins [lmap pin [root_sinks $root] {if {[dict exists $core_sinks [get_full_name $pin]]} {set pin} else continue}]
+  if {![llength $pins]} continue
+  set input [get_pins $root/[expr {$root eq $free_root ? "A" : "CLK"}]]
+  for {set count 0} {$count < 6} {incr count} {
+    set cell [delay_cell [expr {[dict get $targets core_clk] - [lindex [arrival_spread $pins] 3]}]]
+    if {$cell eq ""} break
+    delay_before $input $cell
+    estimate_parasitics -placement
+    incr root_delays
+  }
+  puts [format "tree %s: %d delay cells at its root, sinks now %.3f / %.3f / %.3f ns" $root $count \
+    {*}[lrange [arrival_spread $pins] 1 end]]
+}
+puts "root delays: $root_delays delay cells"
 
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {

@@ -8,7 +8,7 @@ read_db $pnr_dir/5_cts_func.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 

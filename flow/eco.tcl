@@ -5,10 +5,8 @@ source flow/backend.tcl
 load_built_stage 6_route
 
 # Parasitics
-# Extracted in a session of their own (flow/extract.tcl). Sign-off judges slew at the maximum RC and hold at
-# the minimum, about 12% either side of the kit's nominal rules, so both repairs keep a margin over them.
-read_spef -corner slow $pnr_dir/6_route.spef
-read_spef -corner fast $pnr_dir/6_route.spef
+# Extracted in a session of their own (flow/extract.tcl), at sign-off's slow and fast RC.
+read_corner_spefs 6_route
 report_stage 6_eco_before
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -29,6 +27,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 15 -max_utilization 85
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+lassign [corner_slack slow max] setup_wns
+if {$setup_wns < 0} {
+  repair_timing -setup -repair_tns 100 -max_utilization 85
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
 
 # Only new and resized cells may move, so that routed nets keep their pins where the wires end.

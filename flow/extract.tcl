@@ -3,10 +3,11 @@
 # is not written here.
 
 source flow/common.tcl
+source flow/backend.tcl
 
 set stage $::env(STAGE)
 read_libraries
 read_db $pnr_dir/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $pnr_dir/$stage.spef
+write_corner_spefs $stage

@@ -15,12 +15,10 @@ write_db $pnr_dir/7_final.odb
 write_def $pnr_dir/7_final.def
 write_verilog -remove_cells $filler_cells $pnr_dir/7_final.v
 
-# Parasitics at the slow corner
-# The kit's rules have one process corner, so the same extraction is annotated at the fast corner too.
+# Parasitics at each corner
 # The database and DEF are written first, since extract_parasitics drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $pnr_dir/7_final.spef
-read_spef -corner slow $pnr_dir/7_final.spef
-read_spef -corner fast $pnr_dir/7_final.spef
+write_corner_spefs 7_final
+read_corner_spefs 7_final
 report_stage 7_final

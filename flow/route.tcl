@@ -15,47 +15,16 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 if {!$from_guides} {
-  # SRAM pin diodes
-  # The SRAMs' abstracts carry no antenna figures, so the router cannot see the gate area behind an input pin
-  # or the diffusion behind an output. Each input pin and each gate that an SRAM drives gets a diode beside it.
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $diode_cell]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set diodes 0
-  foreach macro [macro_instances] {
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set targets {}
-      if {[$iterm isInputSignal]} {
-        set box [$iterm getBBox]
-        lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } else {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets [[$load getInst] getLocation]
-          }
-        }
-      }
-      foreach target $targets {
-        set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-        $diode setLocation {*}$target
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr diodes
-      }
-    }
-  }
-  puts "SRAM pin diodes: $diodes"
-  detailed_placement
-  check_placement -verbose
-  global_connect
+  # Antennas at the SRAMs
+  # The SRAMs' LEF views carry the kit's antenna figures (gate area on each input, diffusion on each output),
+  # so the antenna check and repair below see their nets like any other, and no diode is placed ahead of them.
 
   # Global route
   # Without -allow_congestion the router stops on overflow, and the congestion report says where.
+  # Resistance-aware layer assignment puts timing-critical and long nets on Metal4 and Metal5.
   set start [clock seconds]
   pin_access
-  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose} message]} {
+  if {[catch {global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $report_dir/6_congestion.rpt -verbose} message]} {
     write_db $pnr_dir/6_1_grt_failed.odb
     error "global route overflows, see $report_dir/6_congestion.rpt: $message"
   }

@@ -55,7 +55,8 @@ $(BACKEND_PNR)/6_eco.odb: $(BACKEND_STAMPS)/eco
 
 # Fill, final database, DEF, parasitics and GDS
 finish: $(BACKEND_PNR)/7_final.gds
-$(BACKEND_PNR)/7_final.def: $(BACKEND_PNR)/7_final.odb
+$(BACKEND_PNR)/7_final.def $(BACKEND_PNR)/7_final_slow.spef $(BACKEND_PNR)/7_final_typ.spef $(BACKEND_PNR)/7_final_fast.spef: \
+  $(BACKEND_PNR)/7_final.odb
 $(BACKEND_PNR)/7_final.odb: $(BACKEND_STAMPS)/finish
 	$(BACKEND_OPENROAD) -log $(BACKEND_PNR)/7_final.log flow/finish.tcl > /dev/null
 	$(call no-missing-names,$(BACKEND_PNR)/7_final.log)
@@ -66,5 +67,22 @@ $(BACKEND_PNR)/7_final.gds: $(BACKEND_STAMPS)/gds
 	timeout 1800 $(PYTHON_EXE) flow/gds.py --def $(BACKEND_PNR)/7_final.def --top hub_repeater_tt --out $@ \
 	  > $(BACKEND_PNR)/7_gds.log 2>&1 || { tail -20 $(BACKEND_PNR)/7_gds.log; exit 1; }
 	@tail -2 $(BACKEND_PNR)/7_gds.log
+
+# The flow's timing beside sign-off's
+# The routed stage before the ECO and the final one, each in both modes from its own extraction, and the sign-off
+# command's slack check on the same two databases.
+.PHONY: flow-timing
+flow-timing: $(BACKEND_PNR)/7_final.gds
+	for stage in 6_route 7_final; do for mode in func shift; do \
+	  STAGE=$$stage MODE=$$mode $(BACKEND_OPENROAD) -log $(BACKEND_REPORTS)/timing_$${stage}_$$mode.log \
+	    flow/report_timing.tcl > /dev/null; \
+	done; done
+	for stage in 6_route 7_final; do \
+	  signoff run signoff/hub_repeater_tt.toml -D stage=$$stage --only slack -j 8 --out $(BUILD)/signoff/slack_$$stage \
+	    > $(BUILD)/signoff/slack_$$stage.log 2>&1 || true; \
+	  tail -1 $(BUILD)/signoff/slack_$$stage.log | grep -q '^SIGNOFF PARTIAL' || { echo "sign-off slack on $$stage did not run"; exit 1; }; \
+	done
+	cat $(BACKEND_REPORTS)/6_route_*.summary.txt $(BACKEND_REPORTS)/7_final_*.summary.txt
+	$(PYTHON_EXE) scripts/slack_table.py $(BUILD)/signoff/slack_6_route/report.json $(BUILD)/signoff/slack_7_final/report.json
 
 .DEFAULT_GOAL := $(backend_saved_goal)

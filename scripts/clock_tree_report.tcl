@@ -97,8 +97,10 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A routed stage needs its SPEF. Before routing, the placement estimate stands in.
+# A routed stage needs its SPEF, the corner's own where the flow wrote one. Before routing, the placement
+# estimate stands in.
 set spef $pnr_dir/$stage.spef
+if {[file exists $pnr_dir/${stage}_$corner.spef]} { set spef $pnr_dir/${stage}_$corner.spef }
 if {[info exists ::env(SPEF)]} { set spef $::env(SPEF) }
 set estimated 0
 if {[file exists $spef]} {
