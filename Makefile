@@ -5,6 +5,8 @@
 -include mk/checks.mk
 -include mk/gatesim.mk
 -include mk/reports.mk
+-include mk/views.mk
+-include mk/cells.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -153,34 +155,21 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 	  openroad -no_init -no_splash -exit flow/layout_image.tcl > $(REPORTS)/placed_image.log 2>&1
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
-# Hand-off views
-# Liberty for each mode and corner, each from a session of its own, the SDC of each mode as read, and the
-# abstract LEF. The GDS, netlist and SPEF are the final stage's.
-VIEW_CORNERS := slow typ fast
-views: $(BUILD)/views/hub_repeater_tt.lef
-$(BUILD)/views/hub_repeater_tt.lef: $(PNR)/7_final.gds flow/views.tcl $(SDC)
-	@mkdir -p $(BUILD)/views
-	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD)/views/$${mode}_$$corner.log flow/views.tcl > /dev/null; \
-	done; done
-	cp $(PNR)/7_final.gds $(BUILD)/views/hub_repeater_tt.gds
-	cp $(PNR)/7_final.v $(BUILD)/views/hub_repeater_tt.v
-	cp $(PNR)/7_final.spef $(BUILD)/views/hub_repeater_tt.spef
-	@ls $(BUILD)/views
-
 # Full sign-off
-# Rebuilds the layout to GDS, runs the sign-off command over every check, and then our own scripts on the
-# same layout. Every step runs even when an earlier one fails, and the target fails if any did.
+# Rebuilds the layout to GDS and the views, runs our own scripts on the same layout, and then the sign-off
+# command over every check with the release bars, which plant our own fault cases too and need the scripts'
+# logs and activity files. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
-  latency-report latency-report-fault workload-activity power-report power-report-fault
+  latency-report latency-report-fault workload-activity power-report power-report-fault cell-classes cell-classes-fault \
+  check-views check-views-fault flow-timing
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(SIGNOFF_OUT).log || true; tail -1 $(SIGNOFF_OUT).log; \
-	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF (PASS|OPEN) ' || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check GRAY_STAGE=7_final || { echo "$$check failed"; status=1; }; \
 	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(SIGNOFF_OUT).log || true; tail -1 $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF PASS ' || status=1; \
 	exit $$status

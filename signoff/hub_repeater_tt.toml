@@ -120,3 +120,99 @@ reason = "each reset is asserted asynchronously and released through a reset_syn
 scheme = "reset"
 from = ["u_rx_up.u_rx_reset_sync.u_stage2", "u_rx_dn1.u_rx_reset_sync.u_stage2", "u_rx_dn2.u_rx_reset_sync.u_stage2", "u_rx_dn3.u_rx_reset_sync.u_stage2"]
 reason = "a receive domain's reset state is released into the core domain through its own reset_sync"
+
+# Hand-off views, committed by make handoff
+[[rebuilt]]
+committed = "handoff/hub_repeater_tt.lef"
+built = "build/views/hub_repeater_tt.lef"
+
+[[rebuilt]]
+committed = "handoff/hub_repeater_tt_*.lib"
+built = "build/views/hub_repeater_tt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hub_repeater_tt_*.sdc"
+built = "build/views/hub_repeater_tt_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hub_repeater_tt_scan.def"
+built = "build/views/hub_repeater_tt_scan.def"
+
+[[rebuilt]]
+committed = "handoff/hub_repeater_tt_pins.csv"
+built = "build/views/hub_repeater_tt_pins.csv"
+
+# Fault cases of our own checks
+# Each build runs the fault case, which must pass, and then leaves the fault that it planted where the plain
+# check reads. The command is the plain check, which must then fail. make's -o keeps a copy of the project
+# from rebuilding the placed database through the stage stamps.
+[[fault]]
+name = "floorplan_macro_turned"
+build = "make -o build/pnr/4_place.odb check-floorplan-fault && cp build/tests/floorplan_fault/macro_turned.odb build/pnr/4_place.odb"
+command = "make -o build/pnr/4_place.odb check-floorplan"
+says = "FAIL macro_u_tt1.u_ss_buffer"
+needs = ["build/pnr/4_place.odb"]
+
+[[fault]]
+name = "gray_bus_stage_moved"
+build = "make gray-bus-fault && cp build/checks/gray_bus_fault/pnr/4_place.odb build/pnr/4_place.odb"
+command = "make gray-bus GRAY_STAGE=4_place"
+says = "FAIL u_rx_dn2"
+needs = ["build/pnr/4_place.odb"]
+
+[[fault]]
+name = "four_state_reset_dropped"
+build = "make four-state-fault && cp build/checks/four_state_fault/hub_link/rtl/hub_link.v rtl/hub_link.v"
+command = "make four-state"
+says = "unknown hc_out_valid:"
+
+# The latency report judges the bench's run logs, which exist only after make latency-report.
+[[fault]]
+name = "latency_over_limit"
+build = "make latency-report-fault && cp tests/cases/latency_fault.log 'build/latency/runs/test=workload.log'"
+command = "scripts/latency_report.sh build/latency/runs/*.log"
+says = "latency over the limit"
+release = true
+
+# Routed database, netlist and activity
+[[fault]]
+name = "scan_shift_enable_tied"
+build = "make scan-shift-fault GATESIM_JOBS=4 && cp build/gatesim/scan_shift_fault/enable/netlist.v build/pnr/7_final.v"
+command = "make scan-shift GATESIM_JOBS=4"
+says = "FAIL: first mismatch"
+release = true
+needs = ["build/pnr/7_final.v"]
+
+# The clock tree fault case edits only its session, so its edit is planted as the report's own CLOCK_TREE_EDIT.
+[[fault]]
+name = "clock_tree_delay_added"
+build = "make clock-report-fault && sed -n '/^set edit {$/,/^}$/p' tests/cases/clock_tree_fault.tcl | sed '1d;$d' > build/report_checks/clock_tree_fault/planted_edit.tcl"
+command = "CLOCK_TREE_EDIT=\"$(cat build/report_checks/clock_tree_fault/planted_edit.tcl 2> /dev/null)\" make clock-report"
+says = "FAIL dn2_rx_clk"
+release = true
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final*.spef"]
+
+[[fault]]
+name = "power_idle_as_load"
+build = "make power-report-fault && cp build/report_checks/power_fault/windows.txt build/gatesim/workload_windows.txt && cp build/gatesim/workload_load.vcd build/gatesim/workload_idle.vcd"
+command = "make power-report"
+says = "FAIL idle/full load"
+release = true
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final*.spef", "build/gatesim/workload_*.vcd"]
+
+[[fault]]
+name = "cell_classes_unclassified"
+build = "make cell-classes-fault && cp build/checks/cell_classes_fault/7_final.odb build/pnr/7_final.odb"
+command = "make cell-classes"
+says = "FAIL unclassified"
+release = true
+needs = ["build/pnr/7_final.odb"]
+
+# Of the views fault case's planted copy, only the pin map is taken, so that the other views stay readable.
+[[fault]]
+name = "views_pin_layer"
+build = "make check-views-fault && cp build/checks/views_fault/views/hub_repeater_tt_pins.csv build/views/hub_repeater_tt_pins.csv"
+command = "make check-views"
+says = "FAIL pin_map"
+release = true
+needs = ["build/views/*", "build/pnr/7_final*.spef"]
