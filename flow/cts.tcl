@@ -160,6 +160,45 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# Far leaves
+# The builder can hang a few sinks at the die's edge on a leaf buffer hundreds of microns away (the
+# stream tree's upstream port registers), and that wire alone took their clock slew past 150 ps at the
+# typical corner. Sinks more than 250 um from their driver get a buf_8 of their own at their centre.
+set relays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 250 * $dbu} { lappend far [list $x $y $iterm] }
+  }
+  if {![llength $far]} continue
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lassign $load x y iterm
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_relay -net_name clock_relay_net \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  incr relays
+}
+puts "far leaves: $relays relay buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # Skew balance
 # The tree builder balances each gate's own tree, but not the gated trees against the free branches, whose
 # registers then see the clock well over a nanosecond early. Early sinks get delay cells against the latest

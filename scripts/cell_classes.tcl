@@ -38,12 +38,13 @@ rule "flops: scan flops" {^u_\w+\.} {sg13g2_sdfrbp*}
 rule "flops: lockup latches" {^scan_lockup_[0-9]+_[0-9]+$} {sg13g2_dllrq_1}
 
 # Clock trees
-# clkbuf_ and clkload are the tree builder's own prefixes. clock_gate_root, clock_free_root, clock_split and
+# clkbuf_ and clkload are the tree builder's own prefixes. clock_gate_root, clock_free_root, clock_split, clock_relay and
 # clock_delay are given in flow/cts.tcl, and the clock gates and clock muxes are the wrappers' u_cell.
 rule "clock tree: tree builder buffers (clkbuf_)" {^clkbuf_} $buffers
 rule "clock tree: tree builder dummy loads (clkload)" {^clkload[0-9]+$} {sg13g2_buf_* sg13g2_inv_*}
 rule "clock tree: root and trunk buffers (clock_*_root)" {^clock_(gate|free)_root[0-9]*$} $buffers
 rule "clock tree: fanout split buffers (clock_split)" {^clock_split[0-9]+$} $buffers
+rule "clock tree: far-leaf relay buffers (clock_relay)" {^clock_relay[0-9]+$} $buffers
 rule "clock tree: clock gates" {\.u_cell$} {sg13g2_slgcp_1 sg13g2_lgcp_1}
 rule "clock tree: clock muxes" {^u_clk_mux_\w+\.u_cell$} {sg13g2_mux2_*}
 rule "clock tree: skew-balance delay cells (clock_delay)" {^clock_delay[0-9]+$} $delay_cells
