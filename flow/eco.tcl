@@ -2,11 +2,19 @@
 
 source flow/common.tcl
 source flow/backend.tcl
-load_built_stage 6_route
 
-# Parasitics
-# Extracted in a session of their own (flow/extract.tcl), at sign-off's slow and fast RC.
+# Database, parasitics, constraints
+# The parasitics are extracted in a session of their own (flow/extract.tcl), at sign-off's slow and fast
+# RC. They are read ahead of the constraints, as sign-off reads them, because the port budgets take the
+# register nearest the clock's mean arrival as their reference pin, and that choice follows the wires.
+read_corners
+read_db $pnr_dir/6_route.odb
 read_corner_spefs 6_route
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_corner_rc
+set_dont_use $dont_use_cells
 report_stage 6_eco_before
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -21,4 +21,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_corner_spefs 7_final
 read_corner_spefs 7_final
+
+# The port budgets' reference pins are chosen again on the extracted wires, as sign-off chooses them.
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 report_stage 7_final
