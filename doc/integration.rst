@@ -438,11 +438,10 @@ Workload
 Full load is the load window of test=workload, not every flop in every cycle. It runs from the
 first SOF after bring-up to the end of the last split, about 385 us or three microframes, with the
 core clock at 120 MHz, the receive clocks of up and dn2 at +500 ppm and of dn1 and dn3 at -500 ppm,
-and apb_pclk at 50 MHz. The table below follows test=workload as it stands in release-2. A change
-to the workload changes the power figures above, and both must then be brought up to date
-together.
+and apb_pclk at 50 MHz. The window runs from 3,950.5 ns to 395,568.2 ns of the run. A change to
+the workload changes the power figures above, and both must then be brought up to date together.
 
-.. list-table:: Load window of test=workload (release-2)
+.. list-table:: Load window of test=workload
    :header-rows: 1
    :widths: 28 72
 
@@ -467,15 +466,19 @@ together.
    * - u_fs_codec1 to u_fs_codec3
      - The full-speed transactions of those splits, with ports 1 to 3 at full speed.
    * - u_bulk_buffer
-     - The bulk and control splits of all three TTs.
+     - The bulk and control splits of all three TTs, and the hub link's buffers 0 and 1.
    * - u_hub_link
-     - Nothing. No packet is addressed to the hub controller.
+     - Three rounds, each a SETUP (8 bytes) and an OUT (64 bytes) to the controller and a 64-byte
+       frame from it that the host reads with an IN and acknowledges. They run while the TTs
+       work, so the window keeps its length.
    * - u_apb_regs
      - PORTn_CTRL writes that switch the ports to full speed.
 
-The idle window is one microframe (125 us) in which the link is up at high speed and carries only
-SOFs, with the TTs empty. It starts after TTn_CTRL.clear_tt on all three TTs and the ports' return
-to high speed, and holds one SOF.
+The idle window (503,930.5 ns to 628,925.5 ns, one microframe) has the link up at high speed and
+carries only SOFs, with the TTs empty. It starts after TTn_CTRL.clear_tt on all three TTs and the
+ports' return to high speed, and holds one SOF. The bench fails the run if anything else appears in
+it (another packet on any port, a full-speed byte, a hub link byte or an APB access), and it reads
+TTn_STATUS and LINK_STATUS as zero after the window.
 
 IR drop
 ~~~~~~~
