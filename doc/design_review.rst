@@ -3,7 +3,8 @@ Design review
 
 Before design work began, the architecture of hub_repeater_tt was worked through with concrete
 cases, and only faults that could be shown with a failing case were kept (R1 to R10). The revised
-architecture was then checked the same way (S1 to S4). The fixes are part of the `Specification
+architecture was then checked the same way (S1 to S4), and the first signed-off layout (run
+release-2) was read for what it left open (C1 to C5). The fixes are part of the `Specification
 <specification.rst>`_. Runs named test=... are runs of the top-level testbench, which has twelve:
 test=workload, test=ppm_fast_rx, test=ppm_slow_rx, test=linestate, test=microframe,
 test=second_hub, test=resets, test=splits, test=periodic, test=descriptors, test=hub_link and
@@ -120,8 +121,8 @@ register map) cover no case of their own below. Runs named without test= are flo
        the skew window, and the delay cells counted in the budget and in the instance total.
      - Sign-off's hold check at the slow, typical and fast corners in both modes, in runs
        signoff-routed-2 (one SRAM data input missed by 12 ps at the fast corner, which led to the
-       ECO stage), release-1 and release-2 (+0.014 ns at worst). The hold cells are counted in the run
-       records.
+       ECO stage), release-1, release-2 (+0.014 ns at worst) and release-3 (+0.032 ns). make
+       cell-classes counts the hold cells ahead of SRAM inputs (501 on 296 inputs in closure-2).
    * - R10
      - The cell ceiling in the limits (64,000) is twice the planned 32,000, so a synthesis far
        larger than planned would still pass.
@@ -174,3 +175,78 @@ register map) cover no case of their own below. Runs named without test= are flo
      - Two buffers for the hub link, two reserved for each TT and eight shared.
      - test=splits fills TT1's two reserved and eight shared buffers, and a control transfer on
        each other port must then be ACKed.
+
+Review of the first signed-off layout
+-------------------------------------
+
+These findings were read from the records of run release-2, its pictures, constraints and flow
+scripts. The runs that answer them are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - Hold at the fast corner was +0.014 ns at u_tt2.u_cs_buffer A_DIN[23], while the ECO had
+       repaired hold to 0.03 ns against the kit's nominal extraction. Sign-off times each corner
+       with its own RC, so the flow's margin did not reach sign-off.
+     - Serious
+     - Fixed
+     - The flow's estimates at the tree and global route and its extraction use sign-off's RC
+       corners (capacitance x1.12 slow, x0.88 fast), one SPEF per corner. On the extracted
+       databases the flow's worst slack equals sign-off's in func and is within 9 ps in shift.
+       At the SRAM inputs the clock reaches each SRAM within 50 ps of its launch flops. The hold
+       to fix is the SRAM's own 0.25 ns hold time at the fast corner, the 0.05 ns uncertainty
+       and the derate on the clock paths below their last common buffer. A sub-tree per SRAM
+       would save only that last part, so it was not built.
+     - closure-1 and closure-2 (flow beside sign-off on 6_route and 7_final, per mode and
+       corner), and release-3 (sign-off hold at every corner in both modes)
+   * - C2
+     - 43,281 placed instances for 32,147 logic cells, with no account by class. 1,307 diodes
+       stood at every SRAM pin and every gate that an SRAM drives, and 788 delay cells balanced
+       the trees.
+     - Minor
+     - Fixed
+     - The planned size is corrected to about 32,000 logic cells and about 43,000 placed
+       instances. make cell-classes counts every instance by class and fails on one that fits
+       none. The SRAM LEFs carry the kit's antenna figures, so the blanket diodes went and
+       antenna repair places what the rule needs. Delay cells ahead of each tree's root, and
+       relay buffers for far sinks, cut the skew-balance cells.
+     - closure-1, closure-2 and release-3 (instance table, sign-off antenna check, make
+       clock-report)
+   * - C3
+     - Nine mutants survived, so a design fault of any of those kinds would have shipped unseen.
+     - Serious
+     - Partly fixed
+     - Four survivors are now caught (TT2's bulk table, dn2's read threshold, hc_out_valid held
+       by ready, the FS receiver's resynchronization). Five remain and are listed with their
+       reasons in runs/verification_3.rst. Three are clock-gate enable terms, which change no
+       port, and sign-off's bench check refuses references inside the design. The allocation
+       turn and TT1's late result cannot be reached at the ports, by reading of the RTL, which
+       is not a proof.
+     - verification-3 (the mutant run with the same draw)
+   * - C4
+     - Global route put Metal2 and Metal3 at 53% and Metal4 and Metal5 at 15 to 17%.
+     - Suggestion
+     - Judged
+     - The percentages are of adjusted capacity. In tracks, Metal4 and Metal5 carry long nets
+       already. A resistance-aware assignment, tried once at global route against the stock one
+       on the same tree, gained 72 ps of setup and 0.2 ns of clock insertion at no cost in wire
+       or overflow, and the flow keeps it.
+     - closure-1 (the two global routes)
+   * - C5
+     - The hand-off views were built but not committed, compared or read back, and the
+       integration notes lacked test, SRAM test and fill.
+     - Serious
+     - Fixed
+     - The small text views are committed under handoff/ with [[rebuilt]] entries, make
+       check-views reads every view back with a fault case for each item, the notes are
+       complete, and the workload's load window is defined by what it carries.
+     - release-3
+

@@ -101,7 +101,7 @@ Test
 The block has full scan, with eight chains on scan_in[7:0] and scan_out[7:0], no compression and
 no memory BIST. Every flop is a scan flop (sg13g2_sdfrbpq and sg13g2_sdfrbp), and
 the chains are stitched by location after global placement. The figures below are from run
-release-2, from the flow's stitching report and the scan shift simulation of the final netlist.
+release-3, from the flow's stitching report and the scan shift simulation of the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +200,16 @@ test_mode, and then release the resets.
 
 scan_en is not timed as a signal. It is held constant in both modes of the SDC, and reaches the
 6,454 scan enables through a buffer tree of up to 4.96 ns at the slow corner (measured on the
-release-2 layout with its extracted parasitics). To avoid a race with the clock, the tester must
-change scan_en only on a falling edge of core_clk, which leaves 20 ns before the next rising edge.
+release-2 layout with its extracted parasitics, and not measured again on release-3's). To avoid a
+race with the clock, the tester must change scan_en only on a falling edge of core_clk, which leaves
+20 ns before the next rising edge.
 
 The scan ports are timed against core_clk in both modes, with a quarter of the 40 ns period
 outside the block on each side, counted from the clock's mean arrival at the block's registers.
 scan_in may change up to 10 ns after a rising edge of core_clk. scan_out is valid 10 ns before the
-next rising edge and holds until that edge. On the release-2 layout scan_out settles at most
-4.03 ns after the rising edge at the core_clk pin (slow corner).
+next rising edge and holds until that edge. On the release-2 layout scan_out settled at most
+4.03 ns after the rising edge at the core_clk pin (slow corner). Release-3's Liberty views give
+the scan_out arcs of its own layout.
 
 During shift and capture the tester must hold:
 
@@ -263,12 +265,12 @@ The shift mode of the SDC also times capture. The kit's scan flops have uncondit
 hold arcs on D as well as on SCD, so sign-off's shift mode times the functional paths at 40 ns on
 the single clock too, the crossings between domains included. A timing session on the release-2
 layout showed the D pins and the synchronizers' first stages among its endpoints. Sign-off in
-release-2 gives +3.200 ns of setup in shift and +0.152 ns of hold at the slow corner (+0.014 ns at
+release-3 gives +3.132 ns of setup in shift and +0.123 ns of hold at the slow corner (+0.032 ns at
 the fast corner). No mode times capture at 120 MHz, so only slow-speed (stuck-at) patterns are
 supported. The SRAMs are black boxes to the chains. Their inputs are driven and their outputs
 captured by chain flops, so ATPG should treat A_DOUT as unknown unless it models the SRAMs.
 
-The chains were checked in release-2 by ``make scan-shift``. It traces each chain in the final
+The chains were checked in release-3 by ``make scan-shift``. It traces each chain in the final
 netlist from scan_in to scan_out and then shifts a walking 1, a walking 0, 0101, 0011 and a
 pseudo-random stream through all eight chains at once (5,002 cycles, Verilator, zero delay, the
 kit's cell functions). Every chain had the length and end flops of the stitching report, and there
@@ -389,14 +391,14 @@ with the block's at the same y and net, and join them at both edges.
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures are from ``make power-report`` on the release-2 layout. Each corner was read in an
+These figures are from ``make power-report`` in run release-3. Each corner was read in an
 OpenROAD session of its own with that corner's Liberty, the final netlist and its SPEF, and the
 activity of test=workload simulated on the final netlist at 120 MHz, over the workload's load and
 idle windows (see Workload below). Every corner reads the nominal SPEF, without the 12% more or
 less wire capacitance at which sign-off times the slow and fast corners. The activity comes from a
 zero-delay simulation, so glitch power is not counted. The SRAMs' fast view is at -55 C.
 
-.. list-table:: Power in mW, make power-report on the release-2 layout
+.. list-table:: Power in mW, make power-report in run release-3
    :header-rows: 1
    :widths: 24 16 16 16 16 12
 
@@ -407,30 +409,30 @@ zero-delay simulation, so glitch power is not counted. The SRAMs' fast view is a
      - Idle, total
      - Idle / full load, cells
    * - slow_1p08V_125C
-     - 30.786
-     - 30.976
-     - 3.975
-     - 3.984
-     - 12.9%
+     - 29.903
+     - 30.095
+     - 3.794
+     - 3.803
+     - 12.7%
    * - typ_1p20V_25C
-     - 38.868
-     - 39.026
-     - 4.986
-     - 4.987
-     - 12.8%
+     - 37.738
+     - 37.897
+     - 4.754
+     - 4.756
+     - 12.6%
    * - fast_1p32V_m40C
-     - 48.300
-     - 48.516
-     - 6.235
-     - 6.238
-     - 12.9%
+     - 46.842
+     - 47.060
+     - 5.948
+     - 5.951
+     - 12.7%
 
-The totals add the seven SRAMs, at most 0.216 mW. Leakage of the cells in idle is 0.050 mW at the slow
-corner, 0.011 mW at the typical and 0.025 mW at the fast corner.
+The totals add the seven SRAMs, at most 0.219 mW. Leakage of the cells in idle is 0.049 mW at the
+slow corner, 0.011 mW at the typical and 0.025 mW at the fast corner.
 
 The specification's idle limit (15% of full load, standard cells) is checked at the typical
-corner. The highest supply current is at full load at the fast corner, 48.5 mW at 1.32 V, or
-36.8 mA. Power in shift and capture was not measured.
+corner. The highest supply current is at full load at the fast corner, 47.1 mW at 1.32 V, or
+35.7 mA. Power in shift and capture was not measured.
 
 Workload
 ~~~~~~~~
@@ -500,11 +502,12 @@ must keep its own drop up to the strap ends within what is left of its overall b
 Antennas
 ~~~~~~~~
 
-Inside the block every net passes the kit's antenna rules (sign-off antenna check, release-2). The
-release-2 layout holds 1,567 diodes (sg13g2_antennanp), one at every SRAM input pin and at every
-gate that an SRAM output drives, and the rest from the flow's antenna repair.
+Inside the block every net passes the kit's antenna rules (sign-off antenna check, release-3). The
+release-3 layout holds 261 diodes (sg13g2_antennanp), all placed by the flow's antenna repair where
+the rule needs them. The SRAMs' LEF views carry the kit's antenna figures, so their nets are
+checked and repaired like any other.
 
-The abstract LEF carries no antenna figures, and in release-2 only five input pins (hc_in_data[7:4]
+The abstract LEF carries no antenna figures, and in release-3 only five input pins (hc_in_data[7:4]
 and hc_out_ready) have a diode inside. Every other input drives one gate directly. The chip must
 therefore protect each wire that ends at an input pin itself, with a diode next to the pin or a
 check of its own against these gate areas.
@@ -519,12 +522,12 @@ check of its own against these gate areas.
    * - core_clk, P_rx_clk, apb_pclk, hc_in_valid
      - sg13g2_buf_16
      - 1.451
-   * - core_rst_n, apb_presetn, P_rx_rst_n, apb_psel, test_mode, scan_en, hc_in_data, hc_in_last,
-       hc_out_ready, scan_in[1], scan_in[2], scan_in[3], scan_in[7]
+   * - core_rst_n, apb_presetn, P_rx_rst_n, test_mode, scan_en, hc_in_data, hc_in_last,
+       hc_out_ready, scan_in[1], scan_in[2], scan_in[3], scan_in[5], scan_in[6], scan_in[7]
      - sg13g2_buf_4
      - 0.315
-   * - P_rx_data, P_rx_valid, P_rx_active, P_rx_linestate, apb_pwrite, apb_paddr[11:2],
-       apb_pwdata[6:0], apb_pwdata[8], scan_in[0], scan_in[4], scan_in[5], scan_in[6]
+   * - P_rx_data, P_rx_valid, P_rx_active, P_rx_linestate, apb_psel, apb_pwrite, apb_paddr[11:2],
+       apb_pwdata[6:0], apb_pwdata[8], scan_in[0], scan_in[4]
      - sg13g2_dlygate4sd3_1
      - 0.109
 
@@ -535,9 +538,9 @@ protects the chip's wire.
 Fill
 ~~~~
 
-The block carries filler cells in every free site (sg13g2_fill, 94,659 instances in release-2) and
+The block carries filler cells in every free site (sg13g2_fill, 95,054 instances in release-3) and
 no decap cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) when
-they were placed. It carries no metal fill and no active or poly fill. DRC in release-2 ran the
+they were placed. It carries no metal fill and no active or poly fill. DRC in release-3 ran the
 kit's 862 KLayout rules without the density rules and found no violation, so density was not
 checked. The chip must add fill over the block and check density on the whole chip. Fill changes
 the coupling capacitance, which the block's SPEF and Liberty do not include. DRC and LVS treat the

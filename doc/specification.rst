@@ -10,8 +10,9 @@ to the hub, and contains three transaction translators (TTs) that carry split tr
 full-speed and low-speed devices on the downstream ports. The PHYs and the hub controller (the
 hub's own USB device, which answers the hub class requests) are outside the block.
 
-The block is one flat level in IHP SG13G2 with seven SRAM macros. It was planned at about 32,000
-placed instances and has 37,668 at global placement. The core clock runs at 120 MHz, which is the
+The block is one flat level in IHP SG13G2 with seven SRAM macros. Its planned size is about 32,000
+logic cells and about 43,000 placed instances, and the final layout's instances are counted by
+class under Floorplan. The core clock runs at 120 MHz, which is the
 480 Mb/s line rate carried as 4-bit nibbles. The upstream link is high-speed only. A full-speed
 upstream connection, where the hub would act as a USB 1.1 hub, is not supported.
 
@@ -126,6 +127,12 @@ placed-2.
 
 At 24 descriptors a TT holds one and a half microframes of periodic splits, since at most 16
 start-splits come in a microframe. Each TT synthesizes to about 9,100 cells, 1,571 of them flops.
+
+The plan's 32,000 placed instances assumed 6,500 cells a TT. With each TT at about 9,100 cells the
+block has about 32,000 logic cells, and placement adds the flops' scan growth, the clock trees, the
+hold cells, the repair buffers, the tie cells and the antenna diodes, so the planned size is now
+about 32,000 logic cells and about 43,000 placed instances. Neither the function nor the descriptor
+count was changed to reach it.
 
 The repeated stream
 -------------------
@@ -569,9 +576,9 @@ At the slow corner the clock-to-output time is 6.45 ns for the 512x32 and 5.19 n
 A read of the 512x32 leaves 8.333 - 6.45 x 1.05 - 0.25 - 0.35 = 0.96 ns, about 0.9 ns, for wire and
 skew, after 5% OCV, the setup uncertainty and the capture flop's setup. Read data therefore goes
 into a flop within 50 um of the macro's pins with no logic in between. The 256x32 leaves about
-2.3 ns. Each SRAM with its launch and capture flops gets a sub-tree of its own with a local skew of
-about 0.15 ns. The SRAM clock pin may arrive early within the core tree's 0.6 ns skew window, which
-helps both the read and the input hold.
+2.3 ns. The SRAM clock pin may arrive early within the core tree's 0.6 ns skew window, which
+helps both the read and the input hold. The SRAMs are sinks of their groups' trees, without the
+sub-trees of their own that the plan had (see Clock trees).
 
 Timing budgets
 --------------
@@ -612,12 +619,18 @@ flops see the clock after the receive tree's insertion, about 0.9 ns at the slow
 therefore gets two delay cells, placed at the port.
 
 The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast one. The launch
-and capture flops cannot share one leaf, so the skew inside the sub-tree adds to that. We budget 2
+and capture flops cannot share one leaf, so the skew between their leaves adds to that. We budget 2
 to 3 delay cells on each of the 531 timed inputs of the seven macros (enables, address, data and bit
 mask), which is 1,100 to 1,600 cells, and they count in the instance total. The 224 bit-mask inputs
 are tied to 1 and have no timing path, so only 307 inputs need the cells, and the count after hold
-repair should come out below the budget. At global placement, before any hold repair, the worst
-hold slack is -0.469 ns, and every failing endpoint is an SRAM data or address input.
+repair comes out below the budget (472 hold cells on 288 inputs in run closure-1, 1.6 a pin).
+At global placement, before any hold repair, the worst hold slack is -0.469 ns, and every failing
+endpoint is an SRAM data or address input.
+
+The flow repairs hold to 0.05 ns at the tree and at global route, and to 0.03 ns on the routed and
+extracted layout, at the slow and fast corners. Its estimates and its extraction take sign-off's
+parasitic corners (the kit's capacitance times 1.12 at the slow corner and 0.88 at the fast one), so
+the margin that it repairs to is the margin that sign-off measures.
 
 Clocks, resets and modes
 ------------------------
@@ -825,8 +838,10 @@ its measured power can be lower than that, and the measured ratio higher.
 
 The measured figure comes from make power-report, which reads the routed netlist with its SPEF at
 the typical corner and the activity of test=workload simulated on that netlist, over the run's load
-and idle windows. The load window carries the repeated stream and splits on all three TTs, not
-every flop in every cycle, so it is a lower full load than the one above. The README's target
+and idle windows, with the power at the slow and fast corners beside it. The load window carries
+the repeated stream on every port, splits on all three TTs, the bulk buffer and three rounds of hub
+link traffic, not every flop in every cycle, so it is a lower full load than the one above. The
+integration notes list what it carries unit by unit. The README's target
 table gives the result and the run that made it.
 
 Floorplan
@@ -914,6 +929,57 @@ checks show.
      - None
      - 0
 
+Instances
+~~~~~~~~~
+
+make cell-classes counts the final database's instances by the cell master and the name prefix
+that each flow step gives its cells, and fails on any instance that falls in no class. The figures
+are from run closure-2, whose layout the release run rebuilds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Class
+     - Count
+     - Reason
+   * - Logic cells
+     - 25,676
+     - The synthesized function
+   * - Scan flops, lockup latches
+     - 6,454, 25
+     - Every register is a scan flop; a latch where a chain changes tree
+   * - Clock tree: the builder's buffers and dummy loads
+     - 1,127, 121
+     - Fanout limit of 8 and the builder's balance
+   * - Clock tree: root buffers, split buffers, relays, gates, muxes
+     - 2, 8, 17, 12, 5
+     - The trunks, nets over 8 loads, sinks over 250 um from their leaf, the clock gates and the test clock muxes
+   * - Clock tree: skew-balance delay cells
+     - 305
+     - Trees balanced against one another (Clock trees)
+   * - Hold cells
+     - 648
+     - 501 of them ahead of SRAM inputs (Hold budgets), the rest mostly on receive and scan paths
+   * - Repair buffers: placement, slew and capacitance, setup
+     - 4,518, 1,359, 1
+     - Timing-driven placement's buffering and the electrical limits
+   * - Antenna diodes
+     - 261
+     - Placed by antenna repair where the kit's rule needs them
+   * - Tie cells
+     - 819
+     - Constant inputs, and the lockup latches' resets
+   * - Port buffers
+     - 207
+     - A buffer at every switching port
+   * - SRAMs
+     - 7
+     -
+   * - Placed instances
+     - 41,572
+     - Fill cells (95,054) apart
+
 Power grid
 ~~~~~~~~~~
 
@@ -943,14 +1009,22 @@ hundred microns of wire behind it cost about 0.6 ns. The gates therefore see the
 before the free registers' leaves would, and the gated trees end at about the same depth as the
 free tree. The SRAM clock pins are sinks of their groups' trees. The plan had a sub-tree of its own
 for each SRAM with its launch and capture flops, to keep their local skew near 0.15 ns. It was not
-built: the SRAMs' clock pins land within the core tree's 0.36 ns of skew, and hold repair closes
-their data inputs (the worst hold slack of the block, +0.014 ns at the fast corner in run
-release-2, is at an SRAM data input).
+built. On the routed layout each SRAM's clock pin sees the clock within 50 ps of the flops that
+launch its data, and what hold repair must cover is the SRAM's own hold time (0.25 ns at the fast
+corner), the hold uncertainty and the derate on the clock paths below their last common buffer. A
+sub-tree would save only that last part, about 0.08 ns of the 0.38 ns that each input needs (run
+closure-1).
 
-The tree builder balances each tree on its own but not one tree against another, so the flow adds
-delay cells ahead of the early sinks of each clock, up to the 98th percentile of its sinks'
-arrival, over four passes. A clock net that still drives more than eight loads (Liberty's fanout
-limit) is split by position. The receive trees are local to their port, with a short ungated
+The tree builder balances each tree on its own but not one tree against another. Before any
+balancing, the free tree's sinks arrive about 0.5 ns before the gated trees', and TT2's tree, which
+reaches SRAMs in both rows, ends up to 0.4 ns after the others. The flow first puts delay cells
+ahead of each tree's root (the free root buffer, or a root gate's clock pin) until that tree's latest
+sink meets the target, which moves all of its sinks together and gives a root gate's enable the same
+extra time. It then adds delay cells ahead of the remaining early sinks of each clock, up to the
+98th percentile of its sinks' arrival, over four passes. A clock net that still drives more than
+eight loads (Liberty's fanout limit) is split by position, and sinks more than 250 um from their
+leaf buffer get a buf_8 of their own, because one such leaf at the west edge took its registers'
+clock slew past sign-off's 150 ps. The receive trees are local to their port, with a short ungated
 branch ahead of the EB gate that carries the line state capture, P_rx_active's registered copy and
 the reset_sync, so that they see every edge between packets (chirp, suspend, resume and a reset
 released on an idle line). That branch gets the same delay cells, so its registers arrive with the
@@ -1001,9 +1075,10 @@ The reference model (model/hub_reference.sv) and this specification come before 
 self-checking top-level testbench is written from them, independently of the RTL. It may have at
 most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=ppm_slow_rx,
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
-test=descriptors, test=hub_link and test=registers. They take 22.5 s together. The workload run carries 1024-byte packets with the core clock at
-120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs and an idle
-phase. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
+test=descriptors, test=hub_link and test=registers. They take 19.0 s together (run
+verification-3). The workload run carries 1024-byte packets with the core clock at
+120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
+traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0
 cycles over every run. The other runs and what they cover are listed in `Design review
 <design_review.rst>`_.
@@ -1061,7 +1136,17 @@ Our own scripts cover what sign-off does not measure, each with a fault case tha
    * - make latency-report
      - Latency at most 7 cycles and no port skew in every bench run
    * - make power-report
-     - Idle standard-cell power at most 15% of the load window's, from the workload's gate-level
-       activity on the routed netlist
+     - Idle standard-cell power at most 15% of the load window's at the typical corner, from the
+       workload's gate-level activity on the routed netlist, with both windows' power at the slow,
+       typical and fast corners
+   * - make cell-classes
+     - Every placed instance in a class by cell master and name prefix, none left over, and the
+       hold cells ahead of SRAM inputs
+   * - make check-views
+     - Every hand-off view read back in a fresh session: outline, pins and layers, obstructions,
+       scan chains, SDC names, and the Liberty arcs against the block's own timing
+   * - make flow-timing
+     - The flow's worst slack beside sign-off's on the routed databases before and after the
+       ECO, in both modes (a report, which fails only when a run fails)
 
 The block is one level, so no flat timing across a hierarchy is needed.
