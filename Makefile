@@ -40,7 +40,7 @@ PNR := $(BUILD)/pnr
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all signoff views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
+.PHONY: all signoff record views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
 all: gds views
 
 # Content stamps
@@ -158,7 +158,9 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 # Full sign-off
 # Rebuilds the layout to GDS and the views, runs our own scripts on the same layout, and then the sign-off
 # command over every check with the release bars, which plant our own fault cases too and need the scripts'
-# logs and activity files. Every step runs even when an earlier one fails, and the target fails if any did.
+# logs and activity files. The release run compares its figures with runs/signoff.csv, which make record
+# writes in a run of its own, since sign-off refuses to record in a release run. Every step runs even when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
   latency-report latency-report-fault workload-activity power-report power-report-fault cell-classes cell-classes-fault \
@@ -169,7 +171,13 @@ signoff: gds views
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check GRAY_STAGE=7_final || { echo "$$check failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --release --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(SIGNOFF_OUT).log || true; tail -1 $(SIGNOFF_OUT).log; \
 	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF PASS ' || status=1; \
 	exit $$status
+
+# The figures that release runs and CI compare with, after a change that moves them
+.PHONY: record
+record: gds views
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff-run,$(BUILD)/signoff/record,--record)
