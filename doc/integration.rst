@@ -485,19 +485,20 @@ TTn_STATUS and LINK_STATUS as zero after the window.
 IR drop
 ~~~~~~~
 
-Sign-off's static analysis in release-2 gives a worst drop of 0.97 mV (0.08%) on VDD and 0.93 mV
+Sign-off's static analysis in release-3 gives a worst drop of 1.08 mV (0.09%) on VDD and 1.00 mV
 on VSS, against the specification's 2% of 1.20 V (24 mV) for this level at the typical corner. It
-used sign-off's own power of the workload, 26.0 mW at the typical corner averaged from the start of
+used sign-off's own power of the workload, 25.6 mW at the typical corner averaged from the start of
 the load window to the end of the idle window. The sign-off configuration names no supply sources,
 so each net was fed over its 19 TopMetal2 pin shapes, each held at the ideal supply along its whole
 length.
 
-A chip grid that feeds the straps at their ends only adds the drop along them. As an estimate
-(not analysed), a strap of 2.2 x 1,932 um of TopMetal2 (0.0145 ohm per square) is 12.7 ohm. If
-the fast corner's full-load current of 36.8 mA is shared evenly by the 17 straps and drawn evenly
-along them, the middle of a strap fed from both ends lies 2.16 mA x 12.7 ohm / 8 = 3.4 mV below
-its ends. The block's own drop, scaled linearly from 21.7 mA to 36.8 mA, is about 1.6 mV. The chip
-must keep its own drop up to the strap ends within what is left of its overall budget.
+A chip grid that feeds the straps at their ends only adds the drop along them. As an estimate (not
+analysed), a strap of 2.2 x 1,932 um of TopMetal2 (0.0145 ohm per square) is 12.7 ohm. If the fast
+corner's full-load current of 35.7 mA is shared evenly by the 17 straps and drawn evenly along them,
+the middle of a strap fed from both ends lies 2.10 mA x 12.7 ohm / 8 = 3.3 mV below its ends. The
+block's own drop, scaled linearly from the workload's average current to the fast corner's full
+load, is about 1.8 mV. The chip must keep its own drop up to the strap ends within what is left of
+its overall budget.
 
 Antennas
 ~~~~~~~~

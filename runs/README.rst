@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run that decided something, newest last. Figures are from the reports that the run wrote
-under ``build/``, and signoff.csv holds the figures that ``signoff run --record`` wrote in the
-latest make signoff. Setup and hold are at the slow corner (1.08 V, 125 C) with 5% OCV and the
-specification's uncertainty, on estimated parasitics until routing. Logic cells are counted
-without ABC's buffers and tie cells.
+Every run that decided something, newest last. Figures are from the reports that the run wrote under
+``build/``, and signoff.csv holds the figures of the latest recording run (``signoff run --record``
+over the checks that give the recorded figures, on the closure-2 layout, whose netlists and text
+views release-3 rebuilt byte for byte). Setup and hold are at the slow corner (1.08 V, 125 C) with
+5% OCV and the specification's uncertainty, on estimated parasitics until routing. Logic cells are
+counted without ABC's buffers and tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,39 @@ without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,281 placed, 855,205 um2
+   * - `verification-3 <verification_3.rst>`_
+     - working tree before 8bcd0b6
+     - signoff --only design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 27 of 30 and 18 of 20
+   * - `closure-1 <closure_1.rst>`_
+     - a081177 flow, 94bca2f views
+     - GDS, views, full sign-off (dev1): clock-pin slew failed
+     - +0.080 (func), +3.146 (shift)
+     - 0
+     - +0.104 slow, +0.031 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 41,775 placed, 843,378 um2
+   * - `closure-2 <closure_2.rst>`_
+     - 42c320d and b117cf1
+     - GDS, views, sign-off layout checks, make flow-timing
+     - +0.124 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (router)
+     - 41,565 placed, 841,936 um2
+   * - `release-3 <release_3.rst>`_
+     - 20a26eb (clean checkout), signed off at e97824b, Release 1.0
+     - make signoff, then sign-off with the release bars: SIGNOFF PASS
+     - +0.124 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck, 590 rules), 0 (router)
+     - 41,565 placed, 841,936 um2

@@ -1,0 +1,142 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of hub_repeater_tt is commit e97824b. ``make signoff`` in a clean checkout of 20a26eb
+(run release-3) rebuilt synthesis, layout and every hand-off view and ran our own scripts with their
+fault cases, all passing. Its sign-off step had asked for ``--release`` and ``--record`` together,
+which the sign-off command refuses. e97824b keeps recording in a run of its own (``make record``)
+and changes nothing that the build reads, so the same checkout, pulled to e97824b, ran
+``signoff run signoff/hub_repeater_tt.toml --release`` on the same build. The verdict was SIGNOFF
+PASS with nothing pending (signoff/pending is empty). Later commits change only documents and run
+records.
+
+What is closed
+~~~~~~~~~~~~~~
+
+Every figure below is from run release-3 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Item
+     - Result
+     - Check
+   * - Setup, func and shift, slow corner
+     - +0.124 ns and +3.132 ns
+     - sign-off slack
+   * - Hold, both modes, every corner
+     - +0.106 ns slow, +0.066 ns typical, +0.032 ns fast
+     - sign-off slack
+   * - The flow's slack against sign-off's
+     - Within 1 ps on the routed databases before and after the ECO, both modes (run closure-2)
+     - make flow-timing
+   * - Clock trees
+     - core_clk 2.438 ns and 0.498 ns of skew at the slow corner, receive trees at most 1.709 ns
+       and 0.190 ns; clock-pin slew 58 ps
+     - make clock-report, sign-off clocks
+   * - Gray pointer buses and the write-pointer rule
+     - Delay at most 0.634 ns, spread at most 0.126 ns, rule at most -0.011 ns
+     - make gray-bus
+   * - Latency and port skew
+     - 5.981 cycles at most, 0 cycles of port skew, all twelve runs
+     - make latency-report
+   * - Repeated rate
+     - 480.02 Mb/s
+     - sign-off bench
+   * - Idle power
+     - 12.6% of the load window at the typical corner (4.754 mW against 37.738 mW)
+     - make power-report
+   * - IR drop
+     - 1.08 mV on VDD (0.090%) and 1.00 mV on VSS (0.083%), fed at the TopMetal2 pins
+     - sign-off ir
+   * - DRC and LVS
+     - DRC 0 faults over 590 rules, LVS 0 opens and 0 shorts over 41,642 nets
+     - sign-off drc, lvs
+   * - Antennas
+     - Every net passes, with 261 diodes placed by antenna repair
+     - sign-off antenna
+   * - Scan
+     - 8 chains, 6,454 scan flops and 25 lockup latches, shifted with 0 mismatches
+     - make scan-shift
+   * - Outline
+     - Die 1,939.68 x 1,311.66 um (2,544,200.7 um2, goal at most 2,544,201)
+     - sign-off goals
+   * - Function
+     - Twelve bench runs on the RTL and on both netlists, coverage 95.9% of lines and 94.2% of
+       branches, mutants 27 of 30 and 18 of 20 (run verification-3)
+     - sign-off bench, gatesim, coverage, mutants
+   * - Hand-off views
+     - Read back in fresh sessions and compared with the committed copies
+     - make check-views, sign-off rebuilt
+   * - Our fault cases
+     - Each make *-fault target passes, and sign-off's release run planted each one and saw its
+       check fail
+     - sign-off faults
+
+The design review's findings C1 to C5 on the first signed-off layout are closed or judged in
+`Design review <design_review.rst>`_, each with its run.
+
+What is open
+~~~~~~~~~~~~
+
+* Five mutants of the third mutant run survive (runs/verification_3.rst). Three are clock-gate
+  enable terms (TT3's gate, the hub link's busy term, the decoder's pulse_active term). They
+  change power and no port, and sign-off's bench check refuses references inside the design, so
+  the bench cannot check the gating rule. The bulk buffer's allocation turn and TT1's late-result
+  case could not be reached at the ports, which rests on a reading of the RTL, not on a proof.
+* The SRAMs have no memory test through the block. Their BIST ports are tied off in the wrappers,
+  and scan covers only the logic around them. `Integration <integration.rst>`_ says what a chip
+  memory test would need.
+* DRC ran without the density rules, and the block carries filler cells but no metal, active or
+  poly fill. The chip must fill the block and check density.
+* scan_en is held constant in both SDC modes, so it is not timed. The integration notes give the
+  tester its rule.
+* Capture and ATPG patterns were not simulated. Only slow-speed (stuck-at) capture is timed, by
+  the shift mode.
+* The scan shift simulation is zero-delay. Sign-off covers shift timing.
+* The plan's sub-tree for each SRAM was not built (Specification, Clock trees).
+* The power figure's full load is the workload's load window, not every flop clocked in every
+  cycle, and glitch power is not counted.
+* The known limitations of the specification (SETUP NAK while the hub link's buffer 0 is full, one
+  IN buffer in the hub link, periodic packets of at most 64 bytes, no high-speed disconnect
+  detection, no chirp reply, no resume on a selectively suspended port, overlapping packets from
+  both directions repeated).
+
+The hand-off set
+~~~~~~~~~~~~~~~~
+
+``make views`` writes the set into build/views, and ``make handoff`` copies the small text views
+into handoff/. The sums below are from the manifest of run release-3 (build/views/manifest.txt).
+
+.. code-block:: text
+
+   file                                     bytes  SHA-256
+   hub_repeater_tt.gds                 57,323,348  31f44b39d6b17260a697e97c00d070f2f6d1cb1cfe60a0124292d7e77646b66b
+   hub_repeater_tt.v                    5,784,309  14ec369586bef4bcb31bf4e2be60e2a07f93681fa89172d2d924879d4118cbe1
+   hub_repeater_tt_physical.v          12,592,307  d29b409bb55d82c9e7740e26021e3fdfff3d79ab1a54a7ed93e2fdd29c9a5f76
+   hub_repeater_tt.lef                     41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
+   hub_repeater_tt_func_slow.lib          184,901  f7194e4fa801684060f45ec014a8c4264b722a5e5f06426020b61f05f08ff3dc
+   hub_repeater_tt_func_typ.lib           184,897  7181c6a4edae3b886975e0f8649ec0ee71189493d216d1e41ec68a60998de469
+   hub_repeater_tt_func_fast.lib          184,903  3da65f1ecc7208673939d9fb186b22deb9bacf7e2a207962d900d153015ff5c6
+   hub_repeater_tt_shift_slow.lib         180,395  996f27fd42133c54f1819941f57ab982d84182caecf53ffb1ba43ecfd845ca99
+   hub_repeater_tt_shift_typ.lib          180,392  b0b6dac037cce4610edd4f32ddd5df4bac8b5e61964d6271c9c3a2dce6da0c7b
+   hub_repeater_tt_shift_fast.lib         180,397  37d4f276cc0c87a84632c3e0f63d10a959200670f656dbebac8f97dd97164225
+   hub_repeater_tt_func.sdc               105,469  bbfc15074a17763a46cdf50cddf48b42f22ab92446fe171bfb7076e0c31d227f
+   hub_repeater_tt_shift.sdc               91,430  538eda247ffdcf9d7da0e83b8d05733ecf507008d79caf156dd154cf6f066d96
+   hub_repeater_tt_scan.def               473,453  26b80555f8c9e46d420e91f54f4dc7e7491183977c159329457a481095f86bed
+   hub_repeater_tt_pins.csv                12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
+   hub_repeater_tt_slow.spef           49,686,356  d8615b91537aec3f6710c7f9c1883a03a7c1edf8e9635e570e46b46e4cd275bd
+   hub_repeater_tt_typ.spef            49,686,355  86a44a05df23a7492db71ec6ed41910a966dc92b2b3b022858f0c336fba2664b
+   hub_repeater_tt_fast.spef           49,686,356  229f1c112236d5e10b14296d3ecbe7ac154573a0d7ee979e4f0e227583f3519e
+
+Rebuilding
+~~~~~~~~~~
+
+On a machine with the tools that the README lists, ``make signoff`` in a clean checkout of
+e97824b rebuilds everything above in about two and a half hours, with build/ empty at the start.
+The flow runs at fixed thread counts (4, and 8 for detailed routing), so it repeats the same
+layout, and sign-off's rebuilt check compares the new text views with handoff/.

@@ -9,50 +9,56 @@ OpenROAD-flow-scripts (synthesis) and our own OpenROAD Tcl stages.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final layout of run release-2 (`make picture`), with its signal routing on
+The picture is the final layout of run release-3 (`make picture`), with its signal routing on
 Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south edge (MX), and the
 standard cells between them. The upstream PHY and hub controller ports are on the west edge, the
 three downstream ports on the east edge, and APB and test on the south edge.
 
-**Status.** Signed off at fb60abf. `make signoff` from a clean checkout of that commit (run
-release-2) rebuilt the design to GDS and the hand-off views, the sign-off command gave SIGNOFF
-PASS over every check in both modes at the slow, typical and fast corners (29 passed, DRC and LVS
-among them), and every one of our own scripts passed on the same layout, each with its fault case
-failing as it must. RTL freeze was declared at a207630, and the outline was fixed from it.
-signoff/pending is empty. The run before it, release-1, missed only the slew on six test_mode
-loads, which the ECO's slew repair closed.
+**Status: Release 1.0, at e97824b.** `make signoff` in a clean checkout of 20a26eb (run
+release-3) rebuilt the design to GDS and the hand-off views and ran every one of our own scripts and
+its fault case, all passing. e97824b changes only the Makefile's sign-off recipe and the record, and
+in the same checkout, pulled to e97824b, the sign-off command with the release bars (which planted
+our fault cases too) gave SIGNOFF PASS with nothing pending. The hand-off views are committed under
+handoff/, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what is open and
+the sums of the hand-off set. RTL freeze was declared at a207630, and the outline was fixed from it.
+
+Open, and listed in the release notes: five surviving mutants (three clock-gate enable terms that
+change no port, the bulk buffer's allocation turn and TT1's late-result case), no memory test of the
+SRAMs through the block, DRC without the density rules and no metal fill, and the limitations that
+the specification lists.
 
 ## Targets and results
 
-Figures are from run release-2 (make signoff at fb60abf), on the routed and extracted layout.
+Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed and extracted layout.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.094 ns, shift +3.200 ns | sign-off slack | met |
-| Hold, func and shift, slow and fast corners | WNS at least 0 | +0.152 ns slow, +0.014 ns fast (both modes, an SRAM data input) | sign-off slack | met |
-| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.488 ns, 0.388 ns slow; 1.228 ns, 0.244 ns fast | make clock-report | met |
-| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.690 ns and 0.175 ns (dn3_rx_clk, slow) | make clock-report | met |
-| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.105 ns and 0.602 ns, slow and fast | make gray-bus | met |
-| Write-pointer rule (pointer delay + skew - shortest EB word delay) | at most 0.8 ns | at most +0.002 ns | make gray-bus | met |
-| Latency, receive pins to transmit pins | at most 7 core cycles | 5.976 cycles at most over all twelve runs | make latency-report | met |
+| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.124 ns, shift +3.132 ns | sign-off slack | met |
+| Hold, func and shift, slow, typical and fast corners | WNS at least 0 (the flow repairs to 0.03 ns) | +0.106 ns slow, +0.066 ns typical, +0.032 ns fast | sign-off slack | met |
+| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.438 ns, 0.498 ns slow; 1.078 ns, 0.181 ns fast | make clock-report | met |
+| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.709 ns and 0.190 ns (dn3_rx_clk, slow) | make clock-report | met |
+| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.126 ns and 0.634 ns, slow and fast | make gray-bus | met |
+| Write-pointer rule (pointer delay + skew - shortest EB word delay) | at most 0.8 ns | at most -0.011 ns | make gray-bus | met |
+| Latency, receive pins to transmit pins | at most 7 core cycles | 5.981 cycles at most over all twelve runs | make latency-report | met |
 | Same cycle at every enabled port | 0 cycles | 0 in every run | make latency-report | met |
 | Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | sign-off bench | met |
-| Idle standard-cell power | at most 15% of full load | 4.986 mW idle against 38.868 mW in the workload's load window, 12.8% (typical corner, routed netlist with SPEF, gate-level activity) | make power-report | met |
-| Static IR drop | at most 2% per rail | 0.97 mV, 0.08% (fed at the TopMetal2 pins) | sign-off ir | met |
-| Slew, capacitance, fanout | Liberty's | 0 pins over at every corner | sign-off electrical | met |
-| DRC and LVS | clean | 0 DRC faults (862 rules, density not checked); LVS 0 opens, 0 shorts over 42,052 nets | sign-off drc, lvs | met |
-| Scan shift through every chain | all chains | 8 chains (807 flops, 805 in chain 7), 5,002 cycles, 0 mismatches | make scan-shift | met |
-| Placed instances | about 32,000 | 43,281 (32,147 logic cells) | sign-off placement | recorded |
+| Idle standard-cell power | at most 15% of full load | 4.754 mW idle against 37.738 mW in the workload's load window, 12.6% (typical corner; 12.7% at slow and fast) | make power-report | met |
+| Static IR drop | at most 2% per rail | 1.08 mV, 0.09% (fed at the TopMetal2 pins) | sign-off ir | met |
+| Slew, capacitance, fanout, clock-pin slew | Liberty's, 150 ps | 0 pins over at every corner; clock-pin slew 58 ps | sign-off electrical, clocks | met |
+| DRC and LVS | clean | 0 DRC faults (590 rules; the extra rules and density not run at release); LVS 0 opens, 0 shorts over 41,642 nets | sign-off drc, lvs | met |
+| Scan shift through every chain | all chains | 8 chains, 6,454 flops and 25 lockup latches, 0 mismatches | make scan-shift | met |
+| Die area | at most 2,544,201 um2 | 2,544,200.7 um2 (1,939.68 x 1,311.66 um) | sign-off goals | met |
+| Placed instances | about 32,000 logic cells, about 43,000 placed | 41,565 placed cells and the 7 SRAMs, 32,147 logic cells | sign-off placement, make cell-classes | recorded |
 
 Function checks: all twelve bench runs pass on the RTL and in gate simulation of the synthesized
-and final netlists; coverage 95.6% of lines and 94.1% of branches (at least 90% each, in CI);
-mutants 86.7% and 75.0% caught (bars 85% and 70%), with the survivors listed in the sign-off
-report; equivalence and the RTL comparison pass; our four-state check finds all 36 control output
-bits known after reset. The block is about 35% above the planned 32,000 placed instances, because
-each TT synthesizes to about 9,100 cells against the planned 6,500 (see the specification).
+and final netlists; coverage 95.9% of lines and 94.2% of branches (at least 90% each, in CI);
+mutants 90.0% and 90.0% caught (bars 85% and 70%), with the survivors listed in
+runs/verification_3.rst; equivalence and the RTL comparison pass; our four-state check finds all
+36 control output bits known after reset. The flow's worst slack on the routed databases agrees
+with sign-off's within 1 ps in both modes (run closure-2).
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote in release-2. CI takes 13 to 25 minutes, depending on the load of the machine.
+that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI takes 12 to 25 minutes, depending on the load of the machine.
 
 ## Documents
 
@@ -61,6 +67,7 @@ that `signoff run --record` wrote in release-2. CI takes 13 to 25 minutes, depen
 - [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, what is closed and open, and the hand-off set.
 
 ## Tools
 
@@ -76,11 +83,13 @@ package `xvfb`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check and latency report, each with its fault case |
-| `make signoff` | Rebuilds everything from a clean checkout to GDS and the hand-off views, runs `signoff run signoff/hub_repeater_tt.toml --record`, then every one of our own scripts and its fault case on the same layout (about two hours) |
-| `make` | Synthesis to GDS and the hand-off views (`make views`: GDS, LEF, Liberty and SDC for each mode, netlist, SPEF) |
+| `make signoff` | Rebuilds everything from a clean checkout to GDS and the hand-off views, runs every one of our own scripts and its fault case on the same layout, then `signoff run signoff/hub_repeater_tt.toml --release --record` (about two and a half hours) |
+| `make` | Synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
+| `make handoff` | Copies the small text views into handoff/, which sign-off compares with each new build |
 | `make report-placed` | Synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, and the placed timing report in both modes |
-| `make cts route eco finish gds` | Clock trees with timing repair in both modes, global and detailed routing, the hold, slew and antenna ECO on the routed database, fill, final database, SPEF, and the GDS |
-| `make gray-bus`, `make four-state`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report` | Our own scripts (each has a `-fault` target that must fail on a bad input) |
+| `make cts route eco finish gds` | Clock trees with timing repair in both modes, global and detailed routing, the hold, slew and antenna ECO on the routed database, fill, final database, SPEF for each corner, and the GDS |
+| `make gray-bus`, `make four-state`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report`, `make cell-classes`, `make check-views` | Our own scripts (each has a `-fault` target that must fail on a bad input) |
+| `make flow-timing` | The flow's worst slack beside sign-off's on the routed databases before and after the ECO |
 | `make model` | The Murphi models and their rejected alternatives (outside CI, about 8 minutes) |
 | `make picture` | The layout pictures of the placed and the final design |
 
