@@ -92,7 +92,9 @@ What is open
   and scan covers only the logic around them. `Integration <integration.rst>`_ says what a chip
   memory test would need.
 * DRC ran without the density rules, and the block carries filler cells but no metal, active or
-  poly fill. The chip must fill the block and check density.
+  poly fill. The chip must fill the block and check density. The release run's DRC ran 590 rules,
+  because sign-off leaves the kit's extra rules out of a release of over 10,000 cells. The full
+  862-rule deck passed on the closure-2 layout in a run of its own, not on the release clone's GDS.
 * scan_en is held constant in both SDC modes, so it is not timed. The integration notes give the
   tester its rule.
 * Capture and ATPG patterns were not simulated. Only slow-speed (stuck-at) capture is timed, by

@@ -103,6 +103,8 @@ Figures: 41,565 placed cells and 7 SRAMs (32,147 logic cells), 841,936 um2 of ce
 core), 3,036,147 um of wire, 25.6 mW on the workload at the typical corner, clock-pin slew at most
 58 ps, coverage 95.9% of lines and 94.2% of branches, mutants 90.0% and 90.0%.
 
-Not run in this release: the kit's extra DRC rules (run DRC_EXTRA), the density rules, and capture
-or ATPG patterns.
+The kit's extra DRC rules were run apart, by ``signoff run --only drc`` (not a release run) on the
+closure-2 layout in the working folder, whose netlists and text views equal this run's: 862 KLayout
+rules, no violation, density not checked. Not run at all: the density rules, and capture or ATPG
+patterns.
 
