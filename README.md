@@ -45,7 +45,7 @@ Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed a
 | Idle standard-cell power | at most 15% of full load | 4.754 mW idle against 37.738 mW in the workload's load window, 12.6% (typical corner; 12.7% at slow and fast) | make power-report | met |
 | Static IR drop | at most 2% per rail | 1.08 mV, 0.09% (fed at the TopMetal2 pins) | sign-off ir | met |
 | Slew, capacitance, fanout, clock-pin slew | Liberty's, 150 ps | 0 pins over at every corner; clock-pin slew 58 ps | sign-off electrical, clocks | met |
-| DRC and LVS | clean | 0 DRC faults (590 rules; the extra rules and density not run at release); LVS 0 opens, 0 shorts over 41,642 nets | sign-off drc, lvs | met |
+| DRC and LVS | clean | 0 DRC faults over 590 rules at release (the kit's extra rules, 862 in all, passed on the closure-2 layout in a run of their own; density not checked); LVS 0 opens, 0 shorts over 41,642 nets | sign-off drc, lvs | met |
 | Scan shift through every chain | all chains | 8 chains, 6,454 flops and 25 lockup latches, 0 mismatches | make scan-shift | met |
 | Die area | at most 2,544,201 um2 | 2,544,200.7 um2 (1,939.68 x 1,311.66 um) | sign-off goals | met |
 | Placed instances | about 32,000 logic cells, about 43,000 placed | 41,565 placed cells and the 7 SRAMs, 32,147 logic cells | sign-off placement, make cell-classes | recorded |
