@@ -430,9 +430,9 @@ is answered ACK while buffer 0 is free and NAK while it is full. The controller 
 and the payload, but not the data PID. The hub keeps one data toggle for OUT data, as its control
 endpoint does. It expects DATA1 after a SETUP and changes the toggle with each packet that it stores
 for hc_out. An OUT data packet that repeats the last accepted PID was resent by the host after a
-lost ACK, so it is answered ACK and not forwarded, and the controller sees the data once. Note that
-the NAK while buffer 0 is full also meets a SETUP, which USB requires a device to accept
-(Specification, Known limitations).
+lost ACK, so it is answered ACK and not forwarded, and the controller sees the data once. In
+release 1.0 the NAK while buffer 0 is full also meets a SETUP, which USB requires a device to accept
+(Specification, Known limitations). Release 1.1 removes that NAK, as described below.
 
 Controller to host. A frame on hc_in is stored in buffer 1, the only IN buffer, which serves every
 endpoint of the hub's device. hc_in_ready is high while buffer 1 is free, and falls after the byte
@@ -442,6 +442,25 @@ data frame is freed when the host ACKs it, and a NAK or STALL frame as soon as i
 controller must not send more than 64 payload bytes.
 
 While the core is in reset, hc_out_valid and hc_in_ready are low, and both buffers are emptied.
+
+Release 1.1. The paragraphs above describe release 1.0. Release 1.1 keeps the ports, the frame
+format and the valid/ready rule, and changes how SETUPs reach the controller (Specification, Hub
+controller link in release 1.1):
+
+* A SETUP to the hub's address and endpoint 0 with a DATA0 of 8 bytes and a good CRC16 is always
+  answered ACK, whatever hc_out and hc_in are doing. It is held in one of three 8-byte SETUP slots,
+  never in buffer 0, so it is never answered NAK. A SETUP to another endpoint, or one with a bad
+  CRC16, another length or DATA1, gets no handshake and never appears on hc_out.
+* The controller sees each control transfer as its SETUP frame (first byte 8'hD0, then the 8
+  bytes) followed by the OUT frames that the hub acknowledged for it, in the host's order. A SETUP
+  that a newer one supersedes before its first byte appears on hc_out is dropped, together with
+  the OUT frame acknowledged after it. A frame that has begun on hc_out always goes out whole.
+* An endpoint 0 frame whose first byte the controller gives on hc_in before it has taken the last
+  byte of the latest SETUP is discarded and never sent to the host, and buffer 1 is free again. An
+  IN to endpoint 0 gets NAK until the controller has taken that SETUP and stored its new response.
+  The controller should therefore send the response to a SETUP only after taking the SETUP's last
+  byte, as it would anyway.
+* A core reset also empties the SETUP slots.
 
 APB
 ---

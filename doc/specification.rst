@@ -470,6 +470,63 @@ In the unit testbench the hub's answer began at most 17.5 cycles after the last 
 host's packet. The link is about 1,650 cells against the 400 planned, largely because it holds
 seven 32-bit word registers.
 
+Hub controller link in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes only the hub link, as an ECO on release 1.0's layout. The text above stays true
+of release 1.0. In release 1.1 the rules below replace release 1.0's handling of SETUP, and every
+rule above that they do not name (OUT, PING, the data toggle, buffers 0 and 1, IN responses) holds
+as written. The rules follow USB 2.0 (USB 2.0 specification, sections 8.4.6.4 and 8.5.3): a
+function accepts the data of every SETUP to a control endpoint and answers it with neither NAK nor
+STALL, a non-control endpoint ignores a SETUP, and a new SETUP aborts the control transfer in
+progress.
+
+SETUP acceptance
+  A SETUP token to HUB_CTRL.hub_address and endpoint 0, followed by a DATA0 packet of exactly
+  8 bytes with a good CRC16, is answered ACK, whatever buffer 0, the SETUP slots, buffer 1 and both
+  link directions are doing. A SETUP to any other endpoint, or whose data packet has a bad CRC16,
+  another length or the PID DATA1, gets no handshake and is not forwarded. SETUP data never goes
+  to buffer 0 and is never answered with NAK. An accepted SETUP sets the expected OUT toggle to
+  DATA1, as in release 1.0.
+
+SETUP slots
+  SETUPs are held in three slots of 8 bytes, in flops inside u_hub_link beside buffer 0. At any time
+  at most one slot is shown (its frame is on hc_out, or has begun there and is not yet taken whole)
+  and at most one is pending (accepted and not yet shown). A SETUP's data packet is received into
+  the third slot, the landing slot, which is neither the shown nor the pending one, so a data packet
+  that turns out bad (bad CRC16, wrong length, DATA1, lost end) is dropped with its slot and never
+  touches a SETUP that was acknowledged and is still wanted. Only when the packet ends with a good
+  CRC16 is the landing slot accepted: it becomes the pending slot and the hub answers ACK. Two slots
+  would not do: with one SETUP shown to a stalled controller and one pending, a third SETUP would have
+  to land on the pending one before its CRC16 is known. The model of the SETUP slots checks both
+  counts (Protocol models). A core reset empties every slot.
+
+Supersession
+  When a SETUP is accepted while another is pending, the pending one is dropped, together with the
+  OUT frame in buffer 0 if the hub acknowledged it after the dropped SETUP (that frame belongs to the
+  aborted transfer). A shown SETUP is never dropped: a frame once begun on hc_out goes out whole.
+
+Order on hc_out
+  A control transfer reaches the controller as its SETUP followed by the OUT frames that the hub
+  acknowledged for it, whole, once and in the host's order, or not at all. When hc_out is free, an
+  OUT frame that the hub acknowledged before the pending SETUP goes first; then the pending SETUP;
+  then an OUT frame acknowledged after it. Once a SETUP has been shown, the OUT frames acknowledged
+  for its transfer go out ahead of the next SETUP. A SETUP frame on hc_out is the header byte
+  {SETUP, endpoint 0} (8'hD0) and its 8 data bytes, with hc_out_last on the eighth, as in release
+  1.0. hc_out_valid is never withdrawn.
+
+IN side of an aborted transfer
+  A SETUP is outstanding from its acceptance until the controller takes its last byte on hc_out, or
+  until a later SETUP supersedes it. An endpoint 0 frame on hc_in whose first byte the controller
+  gave before it took the last byte of the latest accepted SETUP belongs to an aborted transfer: it
+  is discarded from buffer 1 without being sent, and buffer 1 is free again. That covers a frame
+  stored or being stored when a SETUP is accepted, and one begun while a SETUP is outstanding. A
+  frame whose first byte is taken in the same cycle as the SETUP's last byte is kept. While a SETUP
+  is outstanding, an IN to endpoint 0 gets NAK. Frames for other endpoints are not touched.
+
+Known limitations of release 1.1 are under Known limitations, where each item says which release it
+belongs to.
+
 Registers
 ~~~~~~~~~
 
@@ -1052,8 +1109,13 @@ tree are in the README's target table, from our clock tree report on the routed,
 Known limitations
 -----------------
 
-* A SETUP to the hub gets NAK while buffer 0 holds a packet that the controller has not taken,
-  although USB requires a device to accept every SETUP. The controller must drain hc_out promptly.
+The first item belongs to release 1.0 only. Every other item holds for releases 1.0 and 1.1.
+
+* Release 1.0 only: a SETUP to the hub gets NAK while buffer 0 holds a packet that the controller
+  has not taken, although USB requires a device to accept every SETUP, and the first IN of a
+  transfer that a new SETUP started can get a stale endpoint 0 response from buffer 1. Release 1.1
+  accepts every good SETUP to endpoint 0 and discards such a response (Hub controller link in
+  release 1.1).
 * The hub link has one IN buffer for all endpoints of the hub's own device.
 * Periodic packets are at most 64 bytes, one SS or CS slot. The isochronous start and end
   information of a split is not checked, and MDATA is never used.
