@@ -458,8 +458,9 @@ controller link in release 1.1):
 * An endpoint 0 frame whose first byte the controller gives on hc_in before it has taken the last
   byte of the latest SETUP is discarded and never sent to the host, and buffer 1 is free again. An
   IN to endpoint 0 gets NAK until the controller has taken that SETUP and stored its new response.
-  The controller should therefore send the response to a SETUP only after taking the SETUP's last
-  byte, as it would anyway.
+  The controller must answer only the latest SETUP that it has taken, and never begin a frame for
+  an older one after taking a newer one's last byte. A SETUP whose ACK was lost is sent again by
+  the host and can reach the controller twice, as a new transfer each time.
 * A core reset also empties the SETUP slots.
 
 APB

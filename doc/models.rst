@@ -7,8 +7,9 @@ and descriptor rules therefore decide whether data arrive once, in order and int
 those rules in two Murphi models before the TT RTL is written. ``model/split_protocol.m`` is a
 model of the messages between host, TT and full-speed device for bulk and control splits.
 ``model/tt_pipeline.m`` is a cycle-by-cycle model of the TT's periodic descriptor pipeline and of
-the bulk buffer allocator. Both run with ``make model`` (rumur, from the Debian package of that
-name), which is not part of CI.
+the bulk buffer allocator. A third model, ``model/hub_link_setup.m``, checks the hub link's SETUP
+handling of release 1.1 and came before that RTL change. All three run with ``make model``
+(rumur, from the Debian package of that name), which is not part of CI.
 
 Non-periodic splits
 -------------------
@@ -387,3 +388,248 @@ Open points
 * An SS or CS slot is 16 words (512 words over 32 descriptors), which holds a full-speed interrupt
   packet of 64 bytes but not the 188 bytes of an isochronous start-split in one microframe.
   Isochronous transfers need chained slots or a different split of the SRAMs.
+
+Hub link SETUP handling
+-----------------------
+
+Release 1.1 answers every good SETUP to endpoint 0 of the hub with ACK, even while the controller
+holds hc_out_ready low, and a new SETUP aborts the control transfer in progress on both link
+directions. ``model/hub_link_setup.m`` checks these rules (Specification, Hub controller link in
+release 1.1) with a host, the hub link and the hub controller, before the RTL change is written.
+
+The design
+~~~~~~~~~~
+
+A SETUP's 8 bytes are held in one of SLOTS slots (3) beside buffer 0. At any time one slot at most
+is shown on hc_out and one at most is pending, and a SETUP data packet is received into a third
+one, the landing slot. OUT data goes to buffer 0, which holds one frame, with a mark telling whether
+it was acknowledged while a SETUP was pending. The hub link acts as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Hub link
+   * - SETUP data packet starts
+     - Received into a slot that is neither shown nor pending.
+   * - SETUP data packet ends with a good CRC16
+     - ACK, and the landing slot becomes the pending one. A SETUP that was pending is dropped,
+       together with the buffer 0 frame if that frame is marked. The expected OUT toggle becomes
+       DATA1. An endpoint 0 frame in buffer 1 is discarded, at once when stored or sent, at its
+       last byte when still arriving.
+   * - SETUP data packet bad or cut short
+     - No handshake. The landing slot is freed.
+   * - OUT data while buffer 0 holds a frame
+     - NAK.
+   * - OUT data with the expected toggle
+     - Stored in buffer 0, marked if a SETUP is pending, and ACKed. The toggle changes.
+   * - OUT data with the other toggle
+     - ACK, and the data is dropped.
+   * - hc_out free
+     - Shows an unmarked buffer 0 frame first, then the pending SETUP (which clears the mark),
+       then a marked buffer 0 frame.
+   * - The controller gives the first byte of an endpoint 0 frame on hc_in
+     - The frame is marked for discard when a SETUP is outstanding (pending or shown), and is
+       discarded at its last byte.
+   * - IN to endpoint 0
+     - NAK while a SETUP is outstanding or no frame is stored whole, otherwise the stored frame.
+
+A shown SETUP is never dropped, so hc_out_valid is never withdrawn. A SETUP stays outstanding
+until the controller takes its last byte or a later SETUP is accepted.
+
+Model contents
+~~~~~~~~~~~~~~
+
+The host sends at most SETUPS (3) SETUP data packets in a run, new ones, resent ones and damaged
+ones together, and at most OUTS (2) OUT data packets, each resent until its ACK arrives. After a
+SETUP's ACK it sends OUT data and IN tokens to endpoint 0 in any order until it has the response. A
+SETUP data packet ends good or bad (bad CRC16, wrong length, DATA1 or a lost end), and the hub's ACK
+to a good one can be lost. The ACK or NAK to OUT data, the data answering an IN, and the host's ACK
+to that data can be lost too. At any time the host may start a new SETUP or give up its transfer,
+and it gives up a SETUP when its three packets are spent. We used two OUT packets, one more than the
+smallest collision needs, so that the order and toggle of two data packets are checked as well.
+
+The controller takes a whole frame from hc_out whenever it likes, so it may hold hc_out_ready low
+across any number of host transactions. It answers the latest SETUP it has taken with one endpoint 0
+frame on hc_in, in two steps (first byte, last byte), whenever buffer 1 is free.
+
+Ghost numbers follow each accepted SETUP (a resent copy gets its own), each host transfer and each
+OUT packet. A ghost flag lets the host settle once and for all. After that no packet is lost and the
+host neither aborts nor starts a new SETUP, so the liveness check asks for progress without any
+escape. When the host is idle and hc_out has drained, the run starts again, so that the end of a
+run is not taken for a deadlock.
+
+It checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Property
+     - Check
+   * - SETUP acceptance
+     - A good SETUP data packet always gets ACK. A bad one is never answered and a SETUP is never
+       NAKed, which the model has by construction.
+   * - Delivery on hc_out
+     - The controller takes SETUPs in acceptance order and each once. It takes an OUT frame only
+       after that frame's own SETUP, each once and in the host's order. Every OUT frame
+       acknowledged for a SETUP that the controller has taken arrives before the next SETUP. When
+       hc_out has drained, the controller has the latest accepted SETUP and every OUT frame
+       acknowledged for it, so only a superseded SETUP that was never shown, with its OUT frames,
+       can be missing.
+   * - hc_out_valid
+     - A shown frame stays on hc_out until the controller has taken it.
+   * - IN side
+     - The host's IN never gets a response to a SETUP of an earlier transfer.
+   * - OUT toggle
+     - OUT data is dropped as a repeat only when it was stored before.
+   * - Deadlock
+     - No stuck state, and from every state the host can finish and hc_out can drain.
+
+Fifteen ``cover`` statements must be reached, among them a SETUP landing while two slots hold
+SETUPs, a bad SETUP dropped then, a pending SETUP superseded while another is shown, an OUT frame
+dropped with its SETUP, an OUT frame shown ahead of the pending SETUP, a repeated OUT dropped, a
+response discarded as stored and as begun while a SETUP was outstanding, and a resent SETUP
+delivered twice.
+
+Decisions in the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification leaves these points open, and the model takes them as follows:
+
+* "Still wanted" means acknowledged and not superseded by a later accepted SETUP. The model checks
+  it when hc_out has drained.
+* A SETUP resent after a lost ACK is a new SETUP to the hub, which cannot tell it from another
+  SETUP with the same bytes. If the first copy has already been shown, the controller gets the
+  SETUP twice, and each copy counts once. The controller must take every SETUP as the start of a
+  new transfer.
+* The controller never begins an endpoint 0 frame for a SETUP once it has taken a later SETUP's last
+  byte. Without that duty the discard rule cannot work (CONTROLLER_ANSWERS_LATEST below). Because a
+  frame whose first byte goes in the same cycle as a SETUP's last byte is kept, the duty includes
+  that cycle.
+* The arbiter shows the next frame in the same step in which hc_out becomes free or a slot or
+  buffer 0 fills. In the RTL it takes a few cycles, but a SETUP accepted in that gap has the same
+  result as one accepted just before the controller took the last byte.
+* A SETUP lost whole, or sent to another endpoint, leaves no trace in the hub link, and neither does
+  OUT data lost on the way, so the model does not send them.
+* The expected toggle is DATA0 after reset, as in release 1.0. Only the SETUP_SETS_TOGGLE
+  alternative depends on it.
+* The NAK to an IN while a SETUP is outstanding never decides an answer in the model. With
+  IN_NAK_OUTSTANDING false every property holds, and only its own cover is missed, because a
+  stale frame is discarded in the step in which it would become sendable. The rule stays, since the
+  RTL may take cycles between a frame's last byte, or a SETUP's acceptance, and the discard.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+Frames for other endpoints on hc_in and INs to them, PING, NAK and STALL frames from the
+controller (they are freed as they are sent), SETUPs to other endpoints or addresses, a core reset,
+more than one response per SETUP, and byte and cycle timing. A frame moves on hc_out in one step.
+The host sends its IN only after the SETUP's ACK and stops once it has the response. The model runs
+at three SETUPs and two OUTs. Nothing beyond that is checked by make model.
+
+Results
+~~~~~~~
+
+The figures are from ``make BUILD=build/h_model MODELS=hub_link_setup model``, the two steps of
+``make model`` for this model alone, on this machine with two threads. The verifier's closing line
+was::
+
+   hub_link_setup:  No error found.  11248 states, 39679 rules fired in 0s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 14 34
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - State size
+   * - hub_link_setup
+     - 11,248
+     - 39,679
+     - under 1 s
+     - 89 bits
+
+The whole run, with the ten counterexample reruns below, took 21 s, mostly compilation. The
+liveness property, the SETUP order check and the drained-link check on OUT frames are not the first
+failure of any listed alternative, so each was seen to fail once in a separate run. DISCARD_FREES
+false with deadlock detection off fails the liveness property. A copy of the model whose arbiter
+leaves a SETUP pending after showing it fails "SETUP delivered twice or out of order", and one that
+empties buffer 0 on a bad SETUP fails the drained-link check on OUT frames.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each rejected alternative failed in the model with the shortest trace below. Each trace is to
+become a directed case in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Alternative
+     - Trace
+     - Rule
+   * - Two slots (SLOTS 2)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed, now pending. SETUP3 arrives
+       with a good CRC16, but both slots are held, so it gets no handshake (6 steps).
+     - Three slots. A SETUP is received only into a slot that is neither shown nor pending.
+   * - Land on the pending slot (LAND_IN_PENDING true)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed. SETUP3's data packet lands on
+       SETUP2's slot and ends with a bad CRC16, without a handshake. The controller takes SETUP1
+       and hc_out drains. SETUP2, acknowledged and never superseded, never reaches the controller
+       (7 steps). SLOTS 2 with LAND_IN_PENDING true fails with the same trace.
+     - As above.
+   * - Keep the OUT frame of a superseded SETUP (DROP_OUT_WITH_SETUP false)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed. OUT DATA1 ACKed after SETUP2.
+       SETUP3 ACKed, which drops SETUP2. The controller takes SETUP1 and then SETUP2's OUT frame,
+       a write the host never made in SETUP1's transfer (9 steps).
+     - A superseded SETUP that was never shown is dropped with the OUT frame acknowledged after it.
+   * - Pending SETUP ahead of an older OUT frame (OUT_BEFORE_PENDING false)
+     - SETUP1 ACKed and shown with hc_out_ready low. OUT DATA1 ACKed for SETUP1. SETUP2 ACKed.
+       The controller takes SETUP1, SETUP2 is shown next, and the controller takes it while
+       SETUP1's OUT frame is still in buffer 0 (7 steps).
+     - An OUT frame acknowledged before the pending SETUP goes out ahead of it.
+   * - Supersede the shown SETUP (KEEP_SHOWN false)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed, and dropping SETUP1 withdraws
+       hc_out_valid (4 steps).
+     - A shown SETUP is never dropped.
+   * - Store a repeated toggle (DROP_REPEAT false)
+     - SETUP1 ACKed and shown. OUT DATA1 stored and its ACK lost. The controller takes SETUP1 and
+       the OUT frame. The host resends OUT DATA1, it is stored again, and the controller takes the
+       same data twice (7 steps).
+     - OUT data with the last accepted toggle is ACKed and dropped.
+   * - SETUP leaves the toggle alone (SETUP_SETS_TOGGLE false)
+     - After reset the expected toggle is DATA0. SETUP1 ACKed. The host's OUT DATA1 is taken for
+       a repeat, ACKed and dropped, so the data is lost (3 steps).
+     - An accepted SETUP sets the expected toggle to DATA1.
+   * - No discard on the IN side (IN_DISCARD false)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed. The controller takes SETUP1,
+       gives the first byte of its answer on hc_in, takes SETUP2 and ends the answer. After SETUP2
+       is taken the NAK stops, and the host's first IN of the new transfer gets the answer to
+       SETUP1 (9 steps).
+     - An endpoint 0 frame begun before the controller took the latest SETUP is discarded.
+   * - Keep a discarded frame in buffer 1 (DISCARD_FREES false)
+     - SETUP1 ACKed and shown. OUT DATA1 ACKed, OUT DATA0 NAKed. SETUP2 ACKed. The controller
+       takes SETUP1 and the OUT frame, begins its answer to SETUP1 while SETUP2 is shown, takes
+       SETUP2 and ends the answer. The frame is marked for discard but holds buffer 1, so the
+       controller cannot answer SETUP2 and every IN gets NAK (deadlock, 12 steps).
+     - Discarding a frame frees buffer 1.
+   * - Controller answers an older SETUP (CONTROLLER_ANSWERS_LATEST false)
+     - SETUP1 ACKed and shown with hc_out_ready low. SETUP2 ACKed. The controller takes SETUP1
+       and SETUP2 back to back, then sends its answer to SETUP1 on hc_in. The frame began after
+       SETUP2 was taken, so it is kept, and the host's IN of the new transfer gets it (9 steps).
+     - The controller must never begin a frame for a SETUP once it has taken a later one.
+
+Open points
+~~~~~~~~~~~
+
+* The controller's duty above is stated neither in the specification nor in Ports and registers
+  (Hub controller link). A controller that queues hc_out bytes and answers them later breaks the
+  discard rule.
+* An endpoint 0 frame that the host no longer wants (it gave up the transfer after the controller
+  answered) holds buffer 1 until the next SETUP, and frames for other endpoints wait behind it. The
+  model has no other endpoint, so it does not show this. Release 1.0 behaves the same way.

@@ -524,6 +524,15 @@ IN side of an aborted transfer
   frame whose first byte is taken in the same cycle as the SETUP's last byte is kept. While a SETUP
   is outstanding, an IN to endpoint 0 gets NAK. Frames for other endpoints are not touched.
 
+Controller duties in release 1.1
+  The hub cannot tell which SETUP an endpoint 0 frame answers, so the controller must answer only the
+  latest SETUP that it has taken: once it has taken a SETUP's last byte, it must not begin a frame
+  for an older one, not even in the same cycle. A controller that queued hc_out and answered late
+  would otherwise have its stale answer sent to the new transfer, which the model of the SETUP slots
+  shows (Protocol models, Hub link SETUP handling). A SETUP whose ACK the host lost is sent again and
+  accepted again, so the controller can see the same SETUP twice and must treat the second as a new
+  transfer, as USB 2.0 has a device do.
+
 Known limitations of release 1.1 are under Known limitations, where each item says which release it
 belongs to.
 
