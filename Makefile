@@ -7,6 +7,9 @@
 -include mk/reports.mk
 -include mk/views.mk
 -include mk/cells.mk
+-include mk/scan_enable.mk
+-include mk/eco.mk
+-include mk/eco_stage.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -40,7 +43,7 @@ PNR := $(BUILD)/pnr
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all signoff record views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
+.PHONY: all signoff record views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-eco-sources ci-early picture FORCE
 all: gds views
 
 # Content stamps
@@ -123,11 +126,11 @@ check-floorplan-fault: $(PNR)/4_place.odb
 # Continuous integration
 # A sign-off run passes on exit 0 and a verdict line of PASS, PARTIAL (a partial run) or OPEN (only listed misses).
 define signoff-run
-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(1) $(2) 2>&1 | tee $(1).log
+signoff run $(or $(3),$(SIGNOFF_CONFIG)) -j $(THREADS) --out $(1) $(2) 2>&1 | tee $(1).log
 @tail -1 $(1).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off run in $(1) did not pass"; exit 1; }
 endef
 
-ci: ci-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
+ci: ci-sources ci-eco-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
   latency-report latency-report-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
@@ -135,6 +138,12 @@ ci-sources: THREADS := 12
 ci-sources:
 	@mkdir -p $(BUILD)/ci
 	$(call signoff-run,$(BUILD)/ci/signoff_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+
+# The same source checks of release 1.1, on the patched copy of the RTL and bench
+ci-eco-sources: THREADS := 12
+ci-eco-sources: eco-sources
+	@mkdir -p $(BUILD)/ci
+	$(call signoff-run,$(BUILD)/ci/signoff_eco_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(ECO_CONFIG))
 
 ci-early: report-placed
 	@mkdir -p $(BUILD)/ci
@@ -156,17 +165,31 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # Full sign-off
-# Rebuilds the layout to GDS and the views, runs our own scripts on the same layout, and then the sign-off
-# command over every check with the release bars, which plant our own fault cases too and need the scripts'
-# logs and activity files. The release run compares its figures with runs/signoff.csv, which make record
-# writes in a run of its own, since sign-off refuses to record in a release run. Every step runs even when
-# an earlier one fails, and the target fails if any did.
+# Release 1.0: rebuilds the layout to GDS and the views, runs our own scripts on the same layout, and then the
+# sign-off command over every check with the release bars, which plant our own fault cases too and need the
+# scripts' logs and activity files. Release 1.1 starts from release 1.0's final database: the ECO stage, its
+# views, our scripts on its layout and its own sign-off. Both halves run side by side once release 1.0's
+# layout exists, each logging to build/signoff/. The release runs compare their figures with runs/signoff.csv,
+# which make record writes in runs of their own, since sign-off refuses to record in a release run. Every
+# step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
   latency-report latency-report-fault workload-activity power-report power-report-fault cell-classes cell-classes-fault \
-  check-views check-views-fault flow-timing
+  check-views check-views-fault scan-enable-report scan-enable-fault flow-timing
+.PHONY: signoff-release-1.0 signoff-release-1.1
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release-1.0 > $(BUILD)/signoff/release_1_0.log 2>&1 & release_10=$$!; \
+	$(MAKE) --no-print-directory signoff-release-1.1 > $(BUILD)/signoff/release_1_1.log 2>&1 & release_11=$$!; \
+	wait $$release_10 || status=1; wait $$release_11 || status=1; \
+	for release in 1_0 1_1; do \
+	  echo "== release $$release"; grep -E ' failed$$|^SIGNOFF ' $(BUILD)/signoff/release_$$release.log || true; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the layout, exit $$status"; \
+	exit $$status
+
+signoff-release-1.0: gds views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check GRAY_STAGE=7_final || { echo "$$check failed"; status=1; }; \
@@ -176,8 +199,18 @@ signoff: gds views
 	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF PASS ' || status=1; \
 	exit $$status
 
+signoff-release-1.1: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-flow-timing || { echo "eco-flow-timing failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
 # The figures that release runs and CI compare with, after a change that moves them
 .PHONY: record
-record: gds views
+record: gds views eco-views
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff-run,$(BUILD)/signoff/record,--record)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/record_eco 2>&1 | tee $(BUILD)/signoff/record_eco.log
+	@tail -1 $(BUILD)/signoff/record_eco.log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off record of the ECO did not pass"; exit 1; }

@@ -216,3 +216,12 @@ command = "make check-views"
 says = "FAIL pin_map"
 release = true
 needs = ["build/views/*", "build/pnr/7_final*.spef"]
+
+# The scan enable fault case edits only its session, so its edit is planted as the report's own SCAN_ENABLE_EDIT.
+[[fault]]
+name = "scan_enable_fanout_collapsed"
+build = "make scan-enable-fault && sed -n '/^set edit {$/,/^}$/p' tests/cases/scan_enable_fault.tcl | sed '1d;$d' > build/report_checks/scan_enable_fault/planted_edit.tcl"
+command = "SCAN_ENABLE_EDIT=\"$(cat build/report_checks/scan_enable_fault/planted_edit.tcl 2> /dev/null)\" make scan-enable-report SCAN_ENABLE_CORNERS=slow"
+says = "SCAN ENABLE FAIL"
+release = true
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final*.spef"]
