@@ -37,6 +37,6 @@ four-state:
 	@BUILD_DIR=$(BUILD) RTL_DIR=$(RTL_DIR) WORK_DIR=$(CHECKS)/four_state scripts/four_state_check.sh
 
 four-state-fault:
-	@BUILD_DIR=$(BUILD) tests/cases/four_state_fault.sh
+	@BUILD_DIR=$(BUILD) RTL_DIR=$(RTL_DIR) tests/cases/four_state_fault.sh
 
 .DEFAULT_GOAL := $(checks_saved_goal)

@@ -7,6 +7,8 @@ BUILD ?= build
 GATESIM = $(BUILD)/gatesim
 GATESIM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GATESIM_JOBS ?= 8
+# The bench whose workload run gives the activity
+GATESIM_DESIGN ?= design.json
 
 # The netlist to simulate: NETLIST on the command line (the main Makefile's own NETLIST is the synthesis netlist),
 # else GATESIM_NETLIST, by default the routed netlist written without filler cells.
@@ -63,7 +65,7 @@ scan-shift-fault: $(GATESIM)/cells.v
 workload-activity: $(GATESIM)/cells.v
 	@test -f $(gatesim_netlist) || { echo "no netlist $(gatesim_netlist) (give one with NETLIST=...)"; exit 1; }
 	@set -o pipefail; $(GATESIM_PYTHON) scripts/workload_activity.py --netlist $(gatesim_netlist) --out $(GATESIM) \
-	  --models $(gatesim_models) --sram-models $(GATESIM_SRAM_MODELS) --jobs $(GATESIM_JOBS) 2>&1 \
+	  --models $(gatesim_models) --sram-models $(GATESIM_SRAM_MODELS) --jobs $(GATESIM_JOBS) --design $(GATESIM_DESIGN) 2>&1 \
 	  | tee $(GATESIM)/workload_activity.log
 
 .DEFAULT_GOAL := $(gatesim_saved_goal)

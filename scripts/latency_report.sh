@@ -106,18 +106,19 @@ if [ $# -gt 0 ]; then
 fi
 
 # Bench sources
-command -v jq > /dev/null || { verdict 0 "jq not installed, design.json cannot be read"; finish; }
+design=${DESIGN_JSON:-design.json}
+command -v jq > /dev/null || { verdict 0 "jq not installed, $design cannot be read"; finish; }
 command -v verilator > /dev/null || { verdict 0 "verilator not installed"; finish; }
-[ -f design.json ] || { verdict 0 "no design.json in $(pwd)"; finish; }
-top=$(jq -r '.bench.top' design.json)
-mapfile -t sources < <(jq -r '.files[], .bench.files[]' design.json)
-mapfile -t includes < <(jq -r '.inc[], .bench.inc[] | "-I" + .' design.json)
-mapfile -t runs < <(jq -r '.bench.plusargs[]' design.json)
-mapfile -t macros < <(jq -r '.macros[]' design.json)
-timescale=$(jq -r '.bench.timescale // "1ns/1ps"' design.json)
-period=$(jq -r '.clocks[0].period_ns' design.json)
+[ -f "$design" ] || { verdict 0 "no $design in $(pwd)"; finish; }
+top=$(jq -r '.bench.top' "$design")
+mapfile -t sources < <(jq -r '.files[], .bench.files[]' "$design")
+mapfile -t includes < <(jq -r '.inc[], .bench.inc[] | "-I" + .' "$design")
+mapfile -t runs < <(jq -r '.bench.plusargs[]' "$design")
+mapfile -t macros < <(jq -r '.macros[]' "$design")
+timescale=$(jq -r '.bench.timescale // "1ns/1ps"' "$design")
+period=$(jq -r '.clocks[0].period_ns' "$design")
 if [ ${#runs[@]} -eq 0 ] || [ ${#sources[@]} -eq 0 ] || [ "$top" = null ] || [ "$period" = null ]; then
-  verdict 0 "design.json names no bench top, sources, runs or clock period"
+  verdict 0 "$design names no bench top, sources, runs or clock period"
   finish
 fi
 sram_models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

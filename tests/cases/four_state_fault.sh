@@ -2,6 +2,7 @@
 # Control registers without their reset must each fail the four-state check
 
 build=${BUILD_DIR:-build}
+rtl_dir=${RTL_DIR:-rtl}
 work=$build/checks/four_state_fault
 
 # Faults: file, the reset line to delete, the outputs that must go unknown
@@ -17,11 +18,11 @@ for fault in "${faults[@]}"; do
   copy=$work/$name
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
-  cp rtl/*.v "$copy/rtl/"
+  cp "$rtl_dir"/*.v "$copy/rtl/"
 
   # Only the first match is deleted, which is the line in the reset branch.
   sed -i "0,/$line/{//d}" "$copy/rtl/$file"
-  removed=$(diff "rtl/$file" "$copy/rtl/$file" | grep -c '^<')
+  removed=$(diff "$rtl_dir/$file" "$copy/rtl/$file" | grep -c '^<')
   if [ "$removed" -ne 1 ]; then
     echo "MISSED $name: the edit removed $removed lines instead of one"
     missed=$((missed + 1))

@@ -1,0 +1,90 @@
+# Release 1.1: the hub link ECO on release 1.0's routed database
+
+# This fragment is included ahead of the main targets, so it keeps the default goal unchanged and names its own paths.
+eco_saved_goal := $(.DEFAULT_GOAL)
+
+# The ECO's own build tree. Release 1.0's rtl/, tb/ and model/ are never edited; the patches apply to a copy.
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PNR = $(ECO_DIR)/pnr
+ECO_PATCHES := eco/hub_link.patch eco/bench.patch
+ECO_FROZEN := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv))
+ECO_CONFIG := signoff/hub_repeater_tt_eco.toml
+ECO_CORNERS := slow typ fast
+
+# The main Makefile's targets, run on the ECO's tree. Files that the ECO stage writes are marked old (-o), so
+# that make never tries to rebuild them through release 1.0's stages, which the ECO tree does not have.
+ECO_BUILT = 7_final.odb 7_final.def 7_final.v 7_final.gds $(foreach corner,$(ECO_CORNERS),7_final_$(corner).spef)
+ECO_MAKE = DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+  GATESIM_DESIGN=eco/design.json GRAY_STAGE=7_final GRAY_DB=$(ECO_PNR)/7_final.odb
+eco_old = $(foreach file,$(1),-o $(ECO_PNR)/$(file))
+
+.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-checks eco-flow-timing eco-signoff
+
+# Patched sources
+eco-sources: $(ECO_SRC)/patched.txt
+$(ECO_SRC)/patched.txt: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES))
+	@command -v patch > /dev/null || { echo "patch not installed (apt-get install patch)"; exit 1; }
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do \
+	  test -f $$file || { echo "no $$file"; exit 1; }; \
+	  patch --batch --forward -p1 -d $(ECO_SRC) < $$file > $(ECO_SRC)/$$(basename $$file .patch).log \
+	    || { cat $(ECO_SRC)/$$(basename $$file .patch).log; exit 1; }; \
+	done
+	find $(ECO_SRC) -name '*.orig' -delete
+	cd $(ECO_SRC) && sha256sum rtl/*.v tb/*.sv tb/*.svh model/*.sv > patched.txt.part
+	mv $@.part $@
+
+# Synthesis of the patched RTL with release 1.0's settings
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# Fill, final database, parasitics and GDS, by release 1.0's own finish stage on the ECO's routed database
+eco-finish: $(ECO_PNR)/6_eco.odb
+	$(ECO_MAKE) -o $(ECO_PNR)/6_eco.odb $(ECO_PNR)/7_final.odb
+
+eco-gds: eco-finish
+	$(ECO_MAKE) $(call eco_old,7_final.odb 7_final.def) gds
+
+# Views and their committed copies, which the ECO's sign-off compares under handoff/release_1_1
+eco-views: eco-gds
+	$(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) views
+
+eco-handoff: eco-views
+	@mkdir -p handoff/release_1_1
+	cp $(addprefix $(ECO_DIR)/views/,$(HANDOFF_FILES)) handoff/release_1_1/
+
+# Our own scripts on the ECO's layout
+# Each runs even when an earlier one fails, and the target fails if any did.
+ECO_OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
+  latency-report latency-report-fault workload-activity power-report power-report-fault cell-classes cell-classes-fault \
+  check-views check-views-fault scan-enable-report scan-enable-fault
+eco-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "== $$check (release 1.1)"; $(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The flow's slack beside sign-off's on the ECO's final database
+eco-flow-timing:
+	@mkdir -p $(ECO_DIR)/signoff
+	for mode in func shift; do \
+	  BUILD_DIR=$(ECO_DIR) STAGE=7_final MODE=$$mode timeout 1800 openroad -no_init -no_splash -exit -threads 4 \
+	    -log $(ECO_DIR)/reports/timing_7_final_$$mode.log flow/report_timing.tcl > /dev/null; \
+	done
+	signoff run $(ECO_CONFIG) --only slack -j 8 --out $(ECO_DIR)/signoff/slack_7_final > $(ECO_DIR)/signoff/slack_7_final.log 2>&1 || true
+	tail -1 $(ECO_DIR)/signoff/slack_7_final.log | grep -q '^SIGNOFF PARTIAL' || { echo "sign-off slack on the ECO did not run"; exit 1; }
+	cat $(ECO_DIR)/reports/7_final_*.summary.txt
+	$(PYTHON_EXE) scripts/slack_table.py $(ECO_DIR)/signoff/slack_7_final/report.json
+
+# The ECO's sign-off with the release bars
+eco-signoff:
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(ECO_CONFIG) -j 8 --release --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|OPEN|N/A) ' $(BUILD)/signoff/eco.log || true; tail -1 $(BUILD)/signoff/eco.log
+	@tail -1 $(BUILD)/signoff/eco.log | grep -Eq '^SIGNOFF PASS '
+
+.DEFAULT_GOAL := $(eco_saved_goal)

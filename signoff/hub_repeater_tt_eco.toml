@@ -1,0 +1,238 @@
+# hub_repeater_tt release 1.1 sign-off configuration: the hub link ECO on release 1.0's routed database
+include = "signoff/hub_repeater_tt.limits.toml"
+name = "hub_repeater_tt_eco"
+design = "eco/design.json"
+patience = 4
+
+[vars]
+stage = "7_final"
+
+# files.synth is the patched RTL resynthesized with release 1.0's settings, so equiv proves the ECO netlist
+# against the new RTL.
+[files]
+synth = "build/eco/synth/hub_repeater_tt.v"
+odb = "build/eco/pnr/$stage.odb"
+gds = "build/eco/pnr/7_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "idle_end_ns"
+
+# Scan ports, timed against core_clk in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# In shift every functional port is timed against the 40 ns core clock, which only the scan chains use
+[[timing.port]]
+name = ["up_rx_*", "dn*_rx_*", "up_tx_*", "dn*_tx_*", "hc_*", "apb_*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[15]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits that no register defines, which read as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["up_tx_linestate[0]"]
+reason = "the upstream port drives only K (remote wake-up resume) or releases the line, so bit 0 stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[7]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field uses these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts when apb_psel is first seen and ends with apb_pready, so the access phase adds nothing"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_up.wr_pointer", "u_rx_dn1.wr_pointer", "u_rx_dn2.wr_pointer", "u_rx_dn3.wr_pointer"]
+reason = "Gray-coded EB write pointers into the core domain, bounded by set_max_delay 4.0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_up.linestate_q", "u_rx_dn1.linestate_q", "u_rx_dn2.linestate_q", "u_rx_dn3.linestate_q", "u_rx_dn1.active_q", "u_rx_dn2.active_q", "u_rx_dn3.active_q"]
+reason = "line state and receive activity, levels that the core domain filters over several cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "request and acknowledge of the APB handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_up.eb_storage", "u_rx_dn1.eb_storage", "u_rx_dn2.eb_storage", "u_rx_dn3.eb_storage"]
+reason = "EB words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_address", "u_apb_regs.held_write", "u_apb_regs.held_wdata"]
+reason = "held from the request until its acknowledge returns, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.result_data", "u_apb_regs.result_error"]
+reason = "held until the next request, taken on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn", "up_rx_rst_n", "dn1_rx_rst_n", "dn2_rx_rst_n", "dn3_rx_rst_n"]
+reason = "each reset is asserted asynchronously and released through a reset_sync in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_up.u_rx_reset_sync.u_stage2", "u_rx_dn1.u_rx_reset_sync.u_stage2", "u_rx_dn2.u_rx_reset_sync.u_stage2", "u_rx_dn3.u_rx_reset_sync.u_stage2"]
+reason = "a receive domain's reset state is released into the core domain through its own reset_sync"
+
+# The ECO against release 1.0's routed database
+# Only the cells that the ECO removes may leave the placement, and only the flops and leaf buffers that it adds
+# may join the clock tree.
+[frozen]
+start = "build/pnr/7_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "ECO_EXCEPT_REASON"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# Hand-off views of release 1.1, committed by make eco-handoff
+[[rebuilt]]
+committed = "handoff/release_1_1/hub_repeater_tt.lef"
+built = "build/eco/views/hub_repeater_tt.lef"
+
+[[rebuilt]]
+committed = "handoff/release_1_1/hub_repeater_tt_*.lib"
+built = "build/eco/views/hub_repeater_tt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release_1_1/hub_repeater_tt_*.sdc"
+built = "build/eco/views/hub_repeater_tt_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/release_1_1/hub_repeater_tt_scan.def"
+built = "build/eco/views/hub_repeater_tt_scan.def"
+
+[[rebuilt]]
+committed = "handoff/release_1_1/hub_repeater_tt_pins.csv"
+built = "build/eco/views/hub_repeater_tt_pins.csv"
+
+# Fault cases of our own checks on the ECO's layout
+# As in release 1.0's configuration: the build runs the fault case, which must pass, and then plants its fault
+# where the plain check reads, and the plain check must then fail. Each make runs on the ECO's tree, and the
+# ECO stage's outputs are marked old (-o) so that nothing is rebuilt.
+[[fault]]
+name = "eco_gray_bus_stage_moved"
+build = "make gray-bus-fault BUILD=build/eco GRAY_DB=build/eco/pnr/7_final.odb && cp build/eco/checks/gray_bus_fault/pnr/4_place.odb build/eco/pnr/7_final.odb"
+command = "make gray-bus BUILD=build/eco GRAY_STAGE=7_final"
+says = "FAIL u_rx_dn2"
+release = true
+needs = ["build/eco/pnr/7_final.odb", "build/eco/pnr/7_final*.spef"]
+
+[[fault]]
+name = "eco_four_state_reset_dropped"
+build = "make four-state-fault BUILD=build/eco RTL_DIR=build/eco/src/rtl && cp build/eco/checks/four_state_fault/hub_link/rtl/hub_link.v build/eco/src/rtl/hub_link.v"
+command = "make four-state BUILD=build/eco RTL_DIR=build/eco/src/rtl"
+says = "unknown hc_out_valid:"
+release = true
+needs = ["build/eco/src/rtl/*.v"]
+
+[[fault]]
+name = "eco_latency_over_limit"
+build = "make latency-report-fault BUILD=build/eco && cp tests/cases/latency_fault.log 'build/eco/latency/runs/test=workload.log'"
+command = "scripts/latency_report.sh build/eco/latency/runs/*.log"
+says = "latency over the limit"
+release = true
+
+[[fault]]
+name = "eco_scan_shift_enable_tied"
+build = "make scan-shift-fault BUILD=build/eco GATESIM_JOBS=4 && cp build/eco/gatesim/scan_shift_fault/enable/netlist.v build/eco/pnr/7_final.v"
+command = "make scan-shift BUILD=build/eco GATESIM_JOBS=4"
+says = "FAIL: first mismatch"
+release = true
+needs = ["build/eco/pnr/7_final.v", "build/eco/reports/scan_chains.txt"]
+
+[[fault]]
+name = "eco_clock_tree_delay_added"
+build = "make clock-report-fault BUILD=build/eco && sed -n '/^set edit {$/,/^}$/p' tests/cases/clock_tree_fault.tcl | sed '1d;$d' > build/eco/report_checks/clock_tree_fault/planted_edit.tcl"
+command = "CLOCK_TREE_EDIT=\"$(cat build/eco/report_checks/clock_tree_fault/planted_edit.tcl 2> /dev/null)\" make clock-report BUILD=build/eco"
+says = "FAIL dn2_rx_clk"
+release = true
+needs = ["build/eco/pnr/7_final.odb", "build/eco/pnr/7_final*.spef"]
+
+[[fault]]
+name = "eco_power_idle_as_load"
+build = "make power-report-fault BUILD=build/eco && cp build/eco/report_checks/power_fault/windows.txt build/eco/gatesim/workload_windows.txt && cp build/eco/gatesim/workload_load.vcd build/eco/gatesim/workload_idle.vcd"
+command = "make power-report BUILD=build/eco"
+says = "FAIL idle/full load"
+release = true
+needs = ["build/eco/pnr/7_final.odb", "build/eco/pnr/7_final*.spef", "build/eco/gatesim/workload_*.vcd", "build/eco/gatesim/workload_windows.txt"]
+
+[[fault]]
+name = "eco_cell_classes_unclassified"
+build = "make cell-classes-fault BUILD=build/eco && cp build/eco/checks/cell_classes_fault/7_final.odb build/eco/pnr/7_final.odb"
+command = "make cell-classes BUILD=build/eco"
+says = "FAIL unclassified"
+release = true
+needs = ["build/eco/pnr/7_final.odb"]
+
+[[fault]]
+name = "eco_views_pin_layer"
+build = "make check-views-fault BUILD=build/eco && cp build/eco/checks/views_fault/views/hub_repeater_tt_pins.csv build/eco/views/hub_repeater_tt_pins.csv"
+command = "make check-views BUILD=build/eco"
+says = "FAIL pin_map"
+release = true
+needs = ["build/eco/views/*", "build/eco/pnr/7_final*.spef"]
+
+# The scan enable fault case edits only its session, so its edit is planted as the report's own SCAN_ENABLE_EDIT.
+[[fault]]
+name = "eco_scan_enable_fanout_collapsed"
+build = "make scan-enable-fault BUILD=build/eco && sed -n '/^set edit {$/,/^}$/p' tests/cases/scan_enable_fault.tcl | sed '1d;$d' > build/eco/report_checks/scan_enable_fault/planted_edit.tcl"
+command = "SCAN_ENABLE_EDIT=\"$(cat build/eco/report_checks/scan_enable_fault/planted_edit.tcl 2> /dev/null)\" make scan-enable-report BUILD=build/eco SCAN_ENABLE_CORNERS=slow"
+says = "SCAN ENABLE FAIL"
+release = true
+needs = ["build/eco/pnr/7_final.odb", "build/eco/pnr/7_final*.spef"]
