@@ -199,10 +199,13 @@ reset pins in test. To leave test, assert core_rst_n, apb_presetn and every P_rx
 test_mode, and then release the resets.
 
 scan_en is not timed as a signal. It is held constant in both modes of the SDC, and reaches the
-6,454 scan enables through a buffer tree of up to 4.96 ns at the slow corner (measured on the
-release-2 layout with its extracted parasitics, and not measured again on release-3's). To avoid a
-race with the clock, the tester must change scan_en only on a falling edge of core_clk, which leaves
-20 ns before the next rising edge.
+6,454 scan enables of release 1.0 through a buffer tree of 1.437 to 5.543 ns at the slow corner and
+0.521 to 1.987 ns at the fast corner, with the SDC's 5% derates (make scan-enable-report on release
+1.0's layout with its extracted parasitics). To avoid a race with the clock, the tester must change
+scan_en only on a falling edge of core_clk, which leaves 20 ns before the next rising edge. The
+report checks that the longest delay, the enable pin's setup time and the shift uncertainty fit in
+those 20 ns less the clock's arrival spread, which leaves 11.283 ns at the slow corner. Every
+release's record gives its own figures.
 
 The scan ports are timed against core_clk in both modes, with a quarter of the 40 ns period
 outside the block on each side, counted from the clock's mean arrival at the block's registers.
