@@ -712,3 +712,8 @@ Where requests meet
      - The order is free. The split is either dropped by the clear or taken after it.
    * - A frame on hc_in and an IN from the host
      - An IN that comes before the frame is stored whole gets NAK. A partial frame is never sent.
+   * - Release 1.1: a SETUP accepted and the pending SETUP shown in the same cycle
+     - The pending one counts as shown and is delivered whole. The newer one becomes pending.
+   * - Release 1.1: a SETUP accepted and the first byte of an endpoint 0 frame taken on hc_in in the
+       same cycle
+     - The frame began while a SETUP was outstanding, so it is discarded.

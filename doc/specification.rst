@@ -487,7 +487,8 @@ SETUP acceptance
   link directions are doing. A SETUP to any other endpoint, or whose data packet has a bad CRC16,
   another length or the PID DATA1, gets no handshake and is not forwarded. SETUP data never goes
   to buffer 0 and is never answered with NAK. An accepted SETUP sets the expected OUT toggle to
-  DATA1, as in release 1.0.
+  DATA1, as in release 1.0. LINK_STATUS.out_full and the answer to PING still follow buffer 0
+  alone, so a held SETUP sets neither.
 
 SETUP slots
   SETUPs are held in three slots of 8 bytes, in flops inside u_hub_link beside buffer 0. At any time
@@ -505,6 +506,8 @@ Supersession
   When a SETUP is accepted while another is pending, the pending one is dropped, together with the
   OUT frame in buffer 0 if the hub acknowledged it after the dropped SETUP (that frame belongs to the
   aborted transfer). A shown SETUP is never dropped: a frame once begun on hc_out goes out whole.
+  If the pending SETUP is shown in the same cycle as a newer one is accepted, it counts as shown and
+  is delivered, and the newer one becomes pending.
 
 Order on hc_out
   A control transfer reaches the controller as its SETUP followed by the OUT frames that the hub
@@ -1147,7 +1150,8 @@ self-checking top-level testbench is written from them, independently of the RTL
 most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=ppm_slow_rx,
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
 test=descriptors, test=hub_link and test=registers. They take 19.0 s together (run
-verification-3). The workload run carries 1024-byte packets with the core clock at
+verification-3). Release 1.1's bench, with the SETUP cases in test=hub_link, took 13.8 s on the
+patched RTL (run eco-1). The workload run carries 1024-byte packets with the core clock at
 120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
 traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0
