@@ -130,17 +130,29 @@ signoff run $(or $(3),$(SIGNOFF_CONFIG)) -j $(THREADS) --out $(1) $(2) 2>&1 | te
 @tail -1 $(1).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off run in $(1) did not pass"; exit 1; }
 endef
 
-ci: ci-sources ci-eco-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
+# Release 1.1's source checks run beside the rest, which needs the placed database in its order.
+ci:
+	@mkdir -p $(BUILD)/ci
+	@status=0; \
+	$(MAKE) --no-print-directory -k ci-eco-sources > $(BUILD)/ci/eco_sources.out 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory -k ci-release-1.0 || status=1; \
+	wait $$eco || status=1; \
+	echo "== release 1.1 source checks"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) |did not pass' $(BUILD)/ci/eco_sources.out || true; \
+	tail -1 $(BUILD)/ci/signoff_eco_sources.log 2> /dev/null | grep -q '^SIGNOFF PARTIAL ' || status=1; \
+	exit $$status
+
+.PHONY: ci-release-1.0
+ci-release-1.0: ci-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
   latency-report latency-report-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
-ci-sources: THREADS := 12
+ci-sources: THREADS := 8
 ci-sources:
 	@mkdir -p $(BUILD)/ci
 	$(call signoff-run,$(BUILD)/ci/signoff_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 # The same source checks of release 1.1, on the patched copy of the RTL and bench
-ci-eco-sources: THREADS := 12
+ci-eco-sources: THREADS := 6
 ci-eco-sources: eco-sources
 	@mkdir -p $(BUILD)/ci
 	$(call signoff-run,$(BUILD)/ci/signoff_eco_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(ECO_CONFIG))

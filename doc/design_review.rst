@@ -250,3 +250,149 @@ scripts. The runs that answer them are recorded in runs/.
        complete, and the workload's load window is defined by what it carries.
      - release-3
 
+
+Review of release 1.0
+---------------------
+
+These findings were read from the records of run release-3, closure-1 and closure-2, the layout
+picture, the constraints, the sign-off configuration and the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix, or the reason for none
+     - Covered by
+   * - D1
+     - The README's command table said that `make signoff` ends with `signoff run --release
+       --record`, which sign-off refuses. Release 1.0 was built at 20a26eb and signed off at
+       e97824b in the same checkout, so no single `make signoff` of the release commit had run
+       from start to end.
+     - Minor
+     - Fixed
+     - The README's command table follows the Makefile: `make signoff` runs `--release` alone and
+       `make record` records in runs of its own. `make signoff` now covers release 1.0 and
+       release 1.1 in one run.
+     - The release run of release 1.1 (runs/README)
+   * - D2
+     - The worst func setup path (+0.124 ns) is a receive input into its EB through four delay
+       cells, which are there for hold because the receive trees reach the EB flops 1.4 to 1.7 ns
+       after the pin at the slow corner, against the specification's 0.9 ns. The receive trees'
+       insertion cancels in the write-pointer rule, so it buys nothing and costs hold cells and
+       setup on all 32 receive inputs.
+     - Suggestion
+     - Open
+     - For the next full layout run: cut the receive trees' insertion to what they need. An ECO
+       keeps the clock tree, so release 1.1 leaves it as it is.
+     - None yet. Release 1.1's slack table shows the same path.
+   * - D3
+     - scan_en is held constant in both modes and not timed. Its buffer tree had been measured on
+       release-2's layout only, and the tester rule rests on that figure.
+     - Minor
+     - Fixed
+     - make scan-enable-report times the tree from the port to every SCE pin on the routed layout
+       with extracted parasitics, at the slow and fast corners, against the tester's 20 ns less the
+       clock spread, with a fault case. It runs in make signoff on both releases.
+     - make scan-enable-report on release 1.0 (5.543 ns slow, margin 11.283 ns) and on release 1.1
+       (run eco-1)
+   * - D4
+     - The layout has no spare cells, so a metal-only ECO is not possible, and release 1.1 must
+       place new cells.
+     - Suggestion
+     - Judged
+     - Release 1.1 is an all-layer ECO with every release 1.0 cell locked. Spare cells are left
+       to the next full layout change.
+     - Release 1.1's frozen check (placement, clock tree) in run eco-1
+
+Review of the release 1.1 plan
+------------------------------
+
+These findings came from working cases through the plan for release 1.1 (SETUP acceptance as an
+ECO) and sign-off's documentation of ECOs. E7 is a fault of release 1.0 itself. The model runs are
+``make model`` (Protocol models, Hub link SETUP handling), and the bench cases are in release 1.1's
+test=hub_link (eco/bench.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix, or the reason for none
+     - Covered by
+   * - E1
+     - With the controller stalled, SETUP1 is shown, SETUP2 is ACKed with its OUT data, and SETUP3
+       supersedes SETUP2 before it is shown. A plan that dropped SETUP2 but kept its OUT data gave
+       the controller SETUP1 followed by SETUP2's data, a write that the host never made.
+     - Serious
+     - Fixed
+     - A superseded SETUP that was not shown is dropped together with the OUT frame acknowledged
+       after it (the flag out_after_pending on buffer 0). A transfer reaches the controller whole,
+       in order, or not at all.
+     - The model's order check and its rejected alternative DROP_OUT_WITH_SETUP false. The bench
+       case with three SETUPs and an OUT while the controller holds SETUP1, which failed on
+       release 1.0.
+   * - E2
+     - At two SETUPs and one OUT no trace fills two slots, so every two-slot design passed, E1
+       included, and where a third SETUP is received before its CRC16 is known was undecided.
+     - Serious
+     - Fixed
+     - Three slots: shown, pending and landing. A SETUP's data lands in the slot that is neither
+       shown nor pending, and is accepted only at a good end. The model runs at three SETUPs,
+       resent and corrupted copies included, and two OUTs.
+     - make model, whose rejected alternatives SLOTS 2 and LAND_IN_PENDING true fail. The bench
+       case with one SETUP shown and one pending while SETUPs with a bad CRC16, 7 and 9 bytes,
+       DATA1, a cut end and endpoint 1 arrive.
+   * - E3
+     - The new flops each took the nearest leaf of the hub link's tree, whose leaves are at
+       Liberty's fanout limit of 8, as are scan_en and the reset nets. The electrical check fails,
+       and splitting a release 1.0 leaf changes its sinks' driver, which the frozen clock tree
+       forbids.
+     - Serious
+     - Fixed
+     - The ECO's own leaf buffers, driven from the parent nets of the hub link's leaves, at most 8
+       sinks each, and its own buffers on scan_en and the resets. No release 1.0 sink changes its
+       driver. They are listed under the frozen check's exceptions.
+     - Release 1.1's sign-off (electrical, clocks, frozen clock_tree) and make clock-report on its
+       layout, run eco-1.
+   * - E4
+     - Hold repair after routing and fill left its delay cells without sites and wires, so routing
+       and LVS fail.
+     - Serious
+     - Fixed
+     - One ECO round in the documented order: edits, repair, detailed placement of the new cells
+       with the old ones locked, routing, antenna repair and routing again, then fill. No cell is
+       added after fill.
+     - Release 1.1's sign-off (routing, lvs, slack), run eco-1.
+   * - E5
+     - The plan ACKed a SETUP to any endpoint, but a non-control endpoint ignores a SETUP, and
+       release 1.0 forwards {SETUP, 1} too.
+     - Minor
+     - Fixed
+     - Only endpoint 0 is a control endpoint. SETUP data to any other endpoint gets no handshake
+       and is not forwarded.
+     - The bench case with a SETUP to endpoint 1, which failed on release 1.0.
+   * - E6
+     - A bound on nets rerouted taken from the nets whose pins changed is exceeded, because the
+       router also moves neighbouring wires and clock trunks.
+     - Minor
+     - Fixed
+     - The goal on nets_rerouted is set from the measured ECO run with a stated margin.
+     - Release 1.1's sign-off goals, run eco-1.
+   * - E7
+     - An endpoint 0 response that the controller stored in buffer 1 for a transfer that a new
+       SETUP aborted is sent to the first IN of the new transfer. This is a fault of release 1.0.
+     - Serious
+     - Fixed
+     - An endpoint 0 frame begun before the controller took the latest SETUP's last byte is
+       discarded, and an IN to endpoint 0 gets NAK while a SETUP is outstanding. The controller
+       must answer only the latest SETUP that it has taken, which the model showed to be needed.
+     - The model's rejected alternatives IN_DISCARD false and CONTROLLER_ANSWERS_LATEST false. The
+       bench case with a stale response in buffer 1 when a SETUP arrives, and frames begun one edge
+       before and on the edge of the SETUP's last byte.

@@ -34,6 +34,17 @@ set gates {sg13g2_inv_* sg13g2_nand* sg13g2_nor* sg13g2_and* sg13g2_or* sg13g2_x
 rule "logic" {^_[0-9]+_$} $gates
 rule "flops: scan flops" {^u_\w+\.} {sg13g2_sdfrbp*}
 
+# Release 1.1's ECO (eco/eco_stage.tcl)
+# The ECO's new flops keep their register names and fall under the scan flops above. Its other cells carry the
+# prefix eco_, with the tool's own prefix after it where a repair step named them.
+rule "ECO: logic (eco_cell_)" {^eco_cell_[0-9]+$} $gates
+rule "ECO: clock leaf buffers (eco_clock_leaf_)" {^eco_clock_leaf_[0-9]+_[0-9]+$} $buffers
+rule "ECO: scan enable and reset buffers (eco_fanout_)" {^eco_fanout_[0-9]+$} $buffers
+rule "ECO: repair buffers (eco_fanout, eco_rebuffer, ...)" {^eco_(fanout|wire|max_cap|max_length|load_slew|rebuffer|split)[0-9]+$} $buffers
+rule "ECO: setup clones (eco_clone)" {^eco_clone[0-9]+$} $gates
+rule "ECO: hold cells (eco_hold)" {^eco_hold[0-9]+$} $delay_cells
+rule "ECO: antenna diodes (eco_ANTENNA_)" {^eco_ANTENNA_[0-9]+$} {sg13g2_antennanp}
+
 # Scan stitching (flow/scan_stitch.tcl)
 rule "flops: lockup latches" {^scan_lockup_[0-9]+_[0-9]+$} {sg13g2_dllrq_1}
 
