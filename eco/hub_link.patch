@@ -239,7 +239,7 @@
 +        in_stale <= 1'b0;
 +      end else if (in_accept & ~in_header_done) begin
 +        in_stale <= setup_open_next & (hc_in_data[3:0] == 4'd0);
-+      end else if (setup_accept & (in_endp == 4'd0) & (in_header_done | (in_state != IN_FREE))) begin
++      end else if (setup_accept & (in_endp == 4'd0) & (in_header_done | (in_state == IN_COMMIT) | (in_state == IN_FULL))) begin
 +        in_stale <= 1'b1;
 +      end
 +
