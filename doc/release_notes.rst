@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 1.1 (in work, not released)
+-----------------------------------
+
+Release 1.1 accepts every good SETUP to endpoint 0 (Specification, Hub controller link in release
+1.1) and is built as an ECO on release 1.0's routed database, so that release 1.0's sources and
+scripts stay as they are and ``make`` still rebuilds release 1.0. It has not been released: the
+ECO round has not yet produced a routed layout of the real patch, so there is no release 1.1
+layout, sign-off verdict or hand-off set.
+
+What is done
+~~~~~~~~~~~~
+
+* The rules are in the specification and the interface notes, beside release 1.0's. The Murphi
+  model of the SETUP slots (``make model``) passes at three SETUPs and two OUTs and shows each of
+  ten rejected alternatives failing, two slots and E1's and E7's faults among them.
+* eco/hub_link.patch (212 flops: three 8-byte SETUP slots and their control) and eco/bench.patch.
+  The twelve bench runs pass on the patched RTL, and the new cases in test=hub_link fail on
+  release 1.0's RTL. The ECO configuration's source checks (lock, design, bench, coverage,
+  mutants) pass on the patched copy in CI (run verification-4).
+* The ECO stage (eco/netlist_patch.py, eco/eco_stage.tcl) ran to GDS on a trial patch with no
+  release 1.0 cell moved or resized, no router violation and release 1.0's slack (run eco-trial).
+* The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml) with the same locked limits,
+  the [frozen] table on release 1.0's 7_final.odb, [[rebuilt]] entries for handoff/release_1_1 and
+  [[fault]] entries for our scripts on the ECO's layout.
+* make scan-enable-report measures the scan_en tree on each layout (D3).
+
+What is open
+~~~~~~~~~~~~
+
+* The ECO round on the real patch (runs eco-1 and eco-2): after repair the enable of the hub
+  link's clock gate missed setup by 0.71 ns in eco-1, and the first detailed-route pass left
+  32,967 violations around 1,900 new cells. The frozen exceptions, the bound on nets_rerouted, the
+  views and the sign-off of release 1.1 all wait for a routed round.
+* ``make signoff`` therefore fails in its release 1.1 half, and no single run of it from a clean
+  checkout has passed for both configurations.
+* The receive trees' insertion (D2) stays as in release 1.0, since an ECO keeps the clock tree.
+* Release 1.0's open items above hold for release 1.1 too, except the SETUP NAK, which release 1.1
+  removes.
+
 Release 1.0
 -----------
 

@@ -1151,7 +1151,7 @@ most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=p
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
 test=descriptors, test=hub_link and test=registers. They take 19.0 s together (run
 verification-3). Release 1.1's bench, with the SETUP cases in test=hub_link, took 13.8 s on the
-patched RTL (run eco-1). The workload run carries 1024-byte packets with the core clock at
+patched RTL (run verification-4). The workload run carries 1024-byte packets with the core clock at
 120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
 traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0

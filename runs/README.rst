@@ -174,3 +174,30 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck, 590 rules), 0 (router)
      - 41,565 placed, 841,936 um2
+   * - `eco-trial <eco_1.rst>`_
+     - 3a0f820 (scripts), a trial patch in a private copy of the RTL
+     - Release 1.1's ECO round on release 1.0's 7_final.odb, to GDS
+     - +0.124 (func, flow)
+     - 0
+     - +0.106 slow, +0.032 fast (flow)
+     - 0
+     - 0 (router)
+     - 506 cells added, 67 removed, 0 resized, 0 moved
+   * - `eco-1 <eco_1.rst>`_
+     - 004a46d (hub link patch), 3a0f820 (scripts)
+     - Repair, then detailed route stopped after 82 minutes as not converging
+     - -0.710 (func, estimate)
+     - -1.64
+     - +0.106 slow, +0.032 fast (estimate)
+     - n/a
+     - 32,967 (router, first pass)
+     - 1,887 cells added by the netlist patch, 213 flops
+   * - `eco-2 <eco_1.rst>`_
+     - 4ccbf8f
+     - Repair, stopped before routing
+     - -0.701 (func, estimate)
+     - -3.47
+     - +0.106 slow, +0.032 fast (estimate)
+     - n/a
+     - n/a
+     - 1,821 cells added by the netlist patch, 212 flops

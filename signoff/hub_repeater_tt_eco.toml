@@ -125,19 +125,17 @@ reason = "a receive domain's reset state is released into the core domain throug
 
 # The ECO against release 1.0's routed database
 # Only the cells that the ECO removes may leave the placement, and only the flops and leaf buffers that it adds
-# may join the clock tree.
+# may join the clock tree. Both lists come from the round's cell report (build/eco/reports/6_eco_cells.txt), and
+# stay empty until the round on the hub link patch has routed. The bound on nets_rerouted is set from that
+# round's measured figure with a margin, for the same reason not yet.
 [frozen]
 start = "build/pnr/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
-reason = "ECO_EXCEPT_REASON"
+reason = "the ECO's removed cells, added flops and leaf buffers, listed once the round has routed"
 
 [[goal]]
 figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
 max = 0
 
 # Hand-off views of release 1.1, committed by make eco-handoff

@@ -22,6 +22,14 @@ our fault cases too) gave SIGNOFF PASS with nothing pending. The hand-off views 
 handoff/, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what is open and
 the sums of the hand-off set. RTL freeze was declared at a207630, and the outline was fixed from it.
 
+**Release 1.1, in work and not released.** Release 1.1 accepts every good SETUP to the hub's
+endpoint 0, as an ECO on release 1.0's routed database (specification, Hub controller link in
+release 1.1). The rules, the Murphi model, the RTL and bench patches (eco/), the ECO stage and the
+ECO's sign-off configuration are in place, and the ECO configuration's source checks pass in CI.
+The ECO round has run to GDS on a trial patch only; on the real patch it has not converged (runs
+eco-1 and eco-2 in [runs/eco_1.rst](runs/eco_1.rst)), so there is no release 1.1 layout, targets
+table or sign-off verdict yet, and `make signoff` fails in its release 1.1 half.
+
 Open, and listed in the release notes: five surviving mutants (three clock-gate enable terms that
 change no port, the bulk buffer's allocation turn and TT1's late-result case), no memory test of the
 SRAMs through the block, DRC without the density rules and no metal fill, and the limitations that
@@ -58,16 +66,16 @@ runs/verification_3.rst; equivalence and the RTL comparison pass; our four-state
 with sign-off's within 1 ps in both modes (run closure-2).
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI takes 12 to 25 minutes, depending on the load of the machine.
+that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI takes about 27 minutes on a loaded machine, with release 1.1's source checks running beside release 1.0's.
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, its clocking, floorplan and budgets.
 - [doc/interface.rst](doc/interface.rst): ports and registers, enough to verify from.
-- [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol.
+- [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol and of release 1.1's SETUP slots.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, what is closed and open, and the hand-off set.
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, what is closed and open, and the hand-off set; release 1.1's state.
 
 ## Tools
 
