@@ -201,3 +201,12 @@ counted without ABC's buffers and tie cells.
      - n/a
      - n/a
      - 1,821 cells added by the netlist patch, 212 flops
+   * - `verification-4 <verification_4.rst>`_
+     - 4ccbf8f
+     - Release 1.1's source checks on the patched copy (lock, design, bench, coverage, mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - coverage 96.0% / 94.3%, mutants 27 of 30 and 18 of 20
