@@ -25,7 +25,9 @@ What is done
 * The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml) with the same locked limits,
   the [frozen] table on release 1.0's 7_final.odb, [[rebuilt]] entries for handoff/release_1_1 and
   [[fault]] entries for our scripts on the ECO's layout.
-* make scan-enable-report measures the scan_en tree on each layout (D3).
+* make scan-enable-report measures the scan_en tree on each layout (D3). With it and its fault
+  case added, release 1.0's layout was signed off again with the release bars (run
+  release-1.0-rerun in runs/README.rst): SIGNOFF PASS, 32 checks, faults 10 of 10.
 
 What is open
 ~~~~~~~~~~~~

@@ -210,3 +210,13 @@ counted without ABC's buffers and tie cells.
      - n/a
      - n/a
      - coverage 96.0% / 94.3%, mutants 27 of 30 and 18 of 20
+   * - release-1.0-rerun
+     - 2178f01 (configuration and scripts) on release 1.0's layout as release-3 rebuilt it
+     - Our scripts (make signoff-release-1.0, scan-enable report and fault case included), then
+       sign-off with the release bars: SIGNOFF PASS, 32 checks, faults 10 of 10
+     - +0.124 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck, 590 rules), 0 (router)
+     - 41,565 placed, 841,936 um2

@@ -66,7 +66,7 @@ runs/verification_3.rst; equivalence and the RTL comparison pass; our four-state
 with sign-off's within 1 ps in both modes (run closure-2).
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI takes about 27 minutes on a loaded machine, with release 1.1's source checks running beside release 1.0's.
+that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, with release 1.1's source checks running beside release 1.0's.
 
 ## Documents
 
