@@ -54,8 +54,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 remove_fillers
-global_route -start_incremental
+if {!$reroute_all} { global_route -start_incremental }
 step "incremental global route started"
 
 # Netlist patch
@@ -223,6 +224,120 @@ foreach flop $removed_flops {
   odb::dbInst_destroy $flop
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Where the neighbours pull each new cell: the mean of the cells that it connects to, repeated so that chains of
+# new cells spread between their ends. Nets of more than 24 pins and clock nets do not pull.
+proc mean_positions {cells} {
+  set position [dict create]
+  set is_new [dict create]
+  foreach inst $cells { dict set is_new [$inst getName] 1 }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $cells {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 24} continue
+        foreach other $pins {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          set other_name [$other_inst getName]
+          if {[dict exists $is_new $other_name]} {
+            if {![dict exists $position $other_name]} continue
+            lassign [dict get $position $other_name] x y
+          } else {
+            lassign [centre $other_inst] x y
+          }
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count} { dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+  }
+  return $position
+}
+
+# Taps on release 1.0's buffer trees
+# The patch names a release value by its first net, at the driver. Where release 1.0 carried that value across the
+# block through its own buffers, the old loads sat at the far end, near the registers that the new cones also feed.
+# Each new gate takes the copy of the value that reaches it soonest: the distance from the copy's driver to where
+# the gate's neighbours pull it, divided by the driver's strength (a logic gate's counting half, for its stacked
+# transistors), and 50 um for each buffer stage; a copy at the
+# fanout limit is passed over. The release buffers then stay in use, and the patch adds no long wire on a weak
+# driver.
+proc is_plain_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+proc buffer_copies {net} {
+  global before
+  while {[set driver [net_driver $net]] ne "" && [is_plain_buffer [$driver getInst]]
+         && [dict exists $before [[$driver getInst] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set copies [list [list $net 0]]
+  for {set i 0} {$i < [llength $copies]} {incr i} {
+    lassign [lindex $copies $i] copy depth
+    foreach iterm [input_iterms $copy] {
+      set inst [$iterm getInst]
+      if {![is_plain_buffer $inst] || ![dict exists $before [$inst getName]]} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} { lappend copies [list $out [expr {$depth + 1}]] }
+    }
+  }
+  return $copies
+}
+
+proc retap {cells position} {
+  global before_nets dbu max_fanout
+  set moved 0
+  foreach inst $cells {
+    if {![dict exists $position [$inst getName]]} continue
+    lassign [dict get $position [$inst getName]] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      if {![dict exists $before_nets [$net getName]]} continue
+      set copies [buffer_copies $net]
+      if {[llength $copies] < 2} continue
+      set best ""
+      foreach item $copies {
+        lassign $item copy depth
+        set driver [net_driver $copy]
+        if {$driver eq ""} continue
+        lassign [centre [$driver getInst]] dx dy
+        if {$copy ne $net && [llength [input_iterms $copy]] >= $max_fanout} continue
+        set strength 1
+        regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> strength
+        if {![is_plain_buffer [$driver getInst]]} { set strength [expr {$strength / 2.0}] }
+        set cost [expr {(abs($dx - $x) + abs($dy - $y)) / double($strength) + 50.0 * $dbu * $depth}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $copy
+          set best_cost $cost
+        }
+      }
+      if {$best ne "" && $best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+set retapped [retap $new_cells [mean_positions $new_cells]]
+puts "release buffer trees: $retapped new cell inputs moved to a nearer copy of their value"
+step "retapped"
+
 # Sweep
 # Gates left without loads go, and then the gates that fed only them. Antenna diodes go with their net.
 proc sweepable {inst} {
@@ -285,19 +400,54 @@ if {[llength $open_nets]} { error "[llength $open_nets] nets have loads but no d
 step "swept"
 
 # Placement of the new cells
-# Each new cell starts at the mean of the cells that it connects to, repeated so that chains of new cells
-# spread between their ends, and is then legalized with every other cell locked.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Each new cell starts where its neighbours pull it, and is then legalized with every other cell locked.
+
+# Release 1.0's cells by row, for the overlap test of resized cells
+set row_cells [dict create]
+dict for {name item} $before {
+  lassign $item master location
+  if {[string match sg13g2_fill* $master]} continue
+  dict lappend row_cells [lindex $location 1] $name
+}
+
+# A release 1.0 cell that the repair resized stays where it was. Where its new size would overlap another
+# release 1.0 cell, it takes its old size back and is left alone from then on; the count is returned.
+proc keep_resized_in_place {} {
+  global before row_cells
+  set block [ord::get_db_block]
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x y
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set overlap 0
+    foreach other_name [dict get $row_cells $y] {
+      if {$other_name eq $name} continue
+      set other [$block findInst $other_name]
+      if {$other eq "NULL"} continue
+      set box [$other getBBox]
+      if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] == $y} { set overlap 1; break }
+    }
+    if {$overlap} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch 1
+      incr reverted
+    }
+  }
+  return $reverted
 }
 
 proc lock_others {} {
   global before
+  keep_resized_in_place
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $before [$inst getName]]} continue
-    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -311,37 +461,85 @@ proc legalize {} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-set position [dict create]
-set is_new [dict create]
-foreach inst $new_cells { dict set is_new [$inst getName] 1 }
-for {set pass 0} {$pass < 40} {incr pass} {
-  foreach inst $new_cells {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set pins [$net getITerms]
-      if {[llength $pins] > 24} continue
-      foreach other $pins {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst} continue
-        set other_name [$other_inst getName]
-        if {[dict exists $is_new $other_name]} {
-          if {![dict exists $position $other_name]} continue
-          lassign [dict get $position $other_name] x y
-        } else {
-          lassign [centre $other_inst] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+# Spreading
+# Legalization alone packs the new cells into the free sites nearest their targets, which filled the hub link's
+# area to its last site and left global routing with overflow there. Each new cell instead goes to the nearest
+# 20 um bin whose rows stay within 75% use with it, its target kept where its own bin has room, and is then
+# legalized.
+proc bin_use {cells} {
+  global dbu
+  set block [ord::get_db_block]
+  set size [expr {20 * $dbu}]
+  set core [$block getCoreArea]
+  set capacity [dict create]
+  set used [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set bx [expr {[$box xMin] / $size}]} {$bx * $size < [$box xMax]} {incr bx} {
+      set by [expr {[$box yMin] / $size}]
+      set width [expr {min([$box xMax], ($bx + 1) * $size) - max([$box xMin], $bx * $size)}]
+      dict incr capacity $bx,$by [expr {$width * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  set skip [dict create]
+  foreach inst $cells { dict set skip [$inst getName] 1 }
+  foreach inst [$block getInsts] {
+    if {[dict exists $skip [$inst getName]]} continue
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $size}]} {$bx * $size < [$box xMax]} {incr bx} {
+      for {set by [expr {[$box yMin] / $size}]} {$by * $size < [$box yMax]} {incr by} {
+        set width [expr {min([$box xMax], ($bx + 1) * $size) - max([$box xMin], $bx * $size)}]
+        set height [expr {min([$box yMax], ($by + 1) * $size) - max([$box yMin], $by * $size)}]
+        dict incr used $bx,$by [expr {$width * $height}]
       }
     }
-    if {$count} { dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
   }
+  return [list $size $capacity $used]
 }
+
+proc spread {cells position limit} {
+  lassign [bin_use $cells] size capacity used
+  set moved 0
+  foreach inst $cells {
+    if {![dict exists $position [$inst getName]]} continue
+    lassign [dict get $position [$inst getName]] x y
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set cx [expr {int($x) / $size}]
+    set cy [expr {int($y) / $size}]
+    set found ""
+    for {set ring 0} {$ring < 40 && $found eq ""} {incr ring} {
+      set best ""
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring} continue
+          set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+          if {![dict exists $capacity $key]} continue
+          set use [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+          if {$use + $area > $limit * [dict get $capacity $key]} continue
+          set distance [expr {abs($dx) + abs($dy)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $key
+            set best_distance $distance
+          }
+        }
+      }
+      set found $best
+    }
+    if {$found eq ""} continue
+    dict incr used $found $area
+    if {$found ne "$cx,$cy"} {
+      lassign [split $found ,] bx by
+      dict set position [$inst getName] [list [expr {($bx + 0.5) * $size}] [expr {($by + 0.5) * $size}]]
+      incr moved
+    }
+  }
+  puts "spreading: $moved of [llength $cells] new cells moved to a bin with room"
+  return $position
+}
+
+set position [spread $new_cells [mean_positions $new_cells] 0.75]
 set core [$block getCoreArea]
 foreach inst $new_cells {
   if {[dict exists $position [$inst getName]]} {
@@ -353,7 +551,17 @@ foreach inst $new_cells {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
 }
+set targets [dict create]
+foreach inst $new_cells { dict set targets [$inst getName] [$inst getLocation] }
 legalize
+# Distance from each new cell's target to its legal place
+set displacements [lsort -real -decreasing [lmap inst $new_cells {
+  lassign [dict get $targets [$inst getName]] tx ty
+  lassign [$inst getLocation] lx ly
+  expr {(abs($tx - $lx) + abs($ty - $ly)) / double($dbu)}
+}]]
+puts [format "new cells legalized: largest move %.1f um, median %.1f um" [lindex $displacements 0] \
+  [lindex $displacements [expr {[llength $displacements] / 2}]]]
 step "new cells placed"
 
 # Groups of at most eight loads, by location: serpentine over 20 um strips
@@ -637,8 +845,8 @@ foreach net [$block getNets] {
 foreach source [concat $enable_source [lmap name [dict keys $attach_requests] {$block findNet $name}]] {
   foreach net [tree_nets $source] { dict set tree_names [$net getName] 1 }
 }
-# The loads of those data nets stay free as well, because the resizer cannot put a buffer ahead of a dont_touch
-# pin. They can then be resized, which the cell report counts. The setup repair neither swaps pins, clones gates
+# The loads of those data nets, and of the patch's new nets, stay free as well, because the resizer cannot put a
+# buffer ahead of a dont_touch pin. They can then be resized, which the cell report counts. The setup repair neither swaps pins, clones gates
 # nor removes buffers, since each of these connects pins to nets that may be dont_touch (ODB-0373). The ECO's own
 # clock leaves and scan enable and reset buffers are dont_touch as well.
 set touchable 0
@@ -646,7 +854,12 @@ set free_loads [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $before_nets $name]} continue
+  if {![dict exists $before_nets $name]} {
+    if {[$net getSigType] ne "CLOCK" && ![dict exists $tree_names $name]} {
+      foreach iterm [input_iterms $net] { dict set free_loads [[$iterm getInst] getName] 1 }
+    }
+    continue
+  }
   if {[dict exists $changed $name] && ![dict exists $tree_names $name]} {
     incr touchable
     foreach iterm [input_iterms $net] { dict set free_loads [[$iterm getInst] getName] 1 }
@@ -737,13 +950,29 @@ for {set pass 0} {$pass < 1} {incr pass} {
   if {!$count} break
   legalize
   refresh_parasitics
+  # the moves stretch some nets of the new cells past the slew limit
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 15 -cap_margin 15 -max_utilization 85
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
+# Resized release 1.0 cells that cannot keep their place take their old size back, and setup is repaired again
+# without them.
+for {set round 0} {$round < 3} {incr round} {
+  set reverted [keep_resized_in_place]
+  puts "resized release 1.0 cells that would overlap a neighbour, taken back: $reverted"
+  if {!$reverted} break
+  refresh_parasitics
+  repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+if {$reverted} { error "resized release 1.0 cells still overlap their neighbours after three repairs" }
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
 legalize
 check_placement -verbose
 report_stage 6_eco_repair
+write_db $pnr_dir/6_eco_repaired.odb
 step "repaired"
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} { exit }
 
 # Stitching report, in the format of release 1.0's
 # Each chain is traced from its scan_in port, and every scan flop must be on exactly one chain.
@@ -857,7 +1086,17 @@ dict for {name net} $changed {
     lappend rerouted $net
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+  }
+  pin_access
+  global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $report_dir/6_eco_congestion.rpt -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+}
 global_connect
 write_db $pnr_dir/6_eco_placed.odb
 step "global route ended"
@@ -865,7 +1104,7 @@ step "global route ended"
 # Detailed route
 # An ECO's detailed route can stop on a pin without an access point (DRT-1231) on a net that was not touched.
 # That net's wires are then destroyed as well and the route runs again.
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
 proc route {} {
   global report_dir rerouted
   for {set attempt 0} {$attempt < 3} {incr attempt} {

@@ -19,7 +19,7 @@ ECO_MAKE = DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory BUILD=$(ECO_
   GATESIM_DESIGN=eco/design.json GRAY_STAGE=7_final GRAY_DB=$(ECO_PNR)/7_final.odb
 eco_old = $(foreach file,$(1),-o $(ECO_PNR)/$(file))
 
-.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-checks eco-flow-timing eco-signoff
+.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-frozen eco-checks eco-flow-timing eco-signoff
 
 # Patched sources
 eco-sources: $(ECO_SRC)/patched.txt
@@ -56,6 +56,11 @@ eco-handoff: eco-views
 	@mkdir -p handoff/release_1_1
 	cp $(addprefix $(ECO_DIR)/views/,$(HANDOFF_FILES)) handoff/release_1_1/
 
+# The frozen check's exceptions, generated from the round's cell report into the ECO's configuration, which is
+# committed with them. eco-signoff fails when they differ from the build's report.
+eco-frozen: $(ECO_PNR)/6_eco.odb
+	$(PYTHON_EXE) eco/frozen_except.py --cells $(ECO_DIR)/reports/6_eco_cells.txt --config $(ECO_CONFIG)
+
 # Our own scripts on the ECO's layout
 # Each runs even when an earlier one fails, and the target fails if any did.
 ECO_OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
@@ -83,6 +88,7 @@ eco-flow-timing:
 # The ECO's sign-off with the release bars
 eco-signoff:
 	@mkdir -p $(BUILD)/signoff
+	$(PYTHON_EXE) eco/frozen_except.py --check --cells $(ECO_DIR)/reports/6_eco_cells.txt --config $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) -j 8 --release --out $(BUILD)/signoff/eco > $(BUILD)/signoff/eco.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|OPEN|N/A) ' $(BUILD)/signoff/eco.log || true; tail -1 $(BUILD)/signoff/eco.log
 	@tail -1 $(BUILD)/signoff/eco.log | grep -Eq '^SIGNOFF PASS '

@@ -131,8 +131,10 @@ reason = "a receive domain's reset state is released into the core domain throug
 [frozen]
 start = "build/pnr/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO removes the old cones' cells and adds registers on the hub link's clock tree, with leaf buffers of its own"
+# frozen except: begin
 except = []
-reason = "the ECO's removed cells, added flops and leaf buffers, listed once the round has routed"
+# frozen except: end
 
 [[goal]]
 figure = "cells_moved"
