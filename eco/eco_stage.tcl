@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+# Procedures shared with the repair session
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set release_dir $::env(ECO_RELEASE_PNR)
 set work_dir $::env(ECO_WORK)
@@ -31,13 +33,6 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Cells and net connections of release 1.0
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -54,10 +49,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 remove_fillers
-if {!$reroute_all} { global_route -start_incremental }
-step "incremental global route started"
+global_route -start_incremental
+step "fillers removed"
 
 # Netlist patch
 # The edit script from eco/netlist_patch.py calls the procedures below. Clock, scan enable and reset pins of the
@@ -70,17 +64,6 @@ set removed_flops {}
 set sweep_nets {}
 set tie_count 0
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "no cell $name" }
-  return $inst
-}
-
-proc find_iterm {name pin} {
-  set iterm [[find_inst $name] findITerm $pin]
-  if {$iterm eq "NULL"} { error "cell $name has no pin $pin" }
-  return $iterm
-}
 
 proc get_net {name} {
   set block [ord::get_db_block]
@@ -165,25 +148,8 @@ proc eco_remove_flop {name} {
   lappend removed_flops [find_inst $name]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
-proc input_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  return $loads
-}
 
-proc is_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
 
 source $work_dir/edits.tcl
 puts "netlist patch: [llength $new_cells] cells created, [llength $new_flops] of them flops"
@@ -402,70 +368,14 @@ step "swept"
 # Placement of the new cells
 # Each new cell starts where its neighbours pull it, and is then legalized with every other cell locked.
 
-# Release 1.0's cells by row, for the overlap test of resized cells
-set row_cells [dict create]
-dict for {name item} $before {
-  lassign $item master location
-  if {[string match sg13g2_fill* $master]} continue
-  dict lappend row_cells [lindex $location 1] $name
-}
-
-# A release 1.0 cell that the repair resized stays where it was. Where its new size would overlap another
-# release 1.0 cell, it takes its old size back and is left alone from then on; the count is returned.
-proc keep_resized_in_place {} {
-  global before row_cells
-  set block [ord::get_db_block]
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location orient
-    if {$master eq [[$inst getMaster] getName]} continue
-    lassign $location x y
-    $inst setLocation $x $y
-    $inst setOrient $orient
-    set right [expr {$x + [[$inst getMaster] getWidth]}]
-    set overlap 0
-    foreach other_name [dict get $row_cells $y] {
-      if {$other_name eq $name} continue
-      set other [$block findInst $other_name]
-      if {$other eq "NULL"} continue
-      set box [$other getBBox]
-      if {[$box xMin] < $right && [$box xMax] > $x && [$box yMin] == $y} { set overlap 1; break }
-    }
-    if {$overlap} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setDoNotTouch 1
-      incr reverted
-    }
-  }
-  return $reverted
-}
-
-proc lock_others {} {
-  global before
-  keep_resized_in_place
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  return $locked
-}
-
-proc legalize {} {
-  set locked [lock_others]
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
+# Release 1.0's cells by row, for the overlap test of resized cells (keep_resized_in_place, in legalize)
+index_rows
 
 # Spreading
 # Legalization alone packs the new cells into the free sites nearest their targets, which filled the hub link's
 # area to its last site and left global routing with overflow there. Each new cell instead goes to the nearest
-# 20 um bin whose rows stay within 75% use with it, its target kept where its own bin has room, and is then
-# legalized.
+# 20 um bin whose rows stay within 75% use with it (or the least used bin within 200 um), its target kept where
+# its own bin has room, and is then legalized.
 proc bin_use {cells} {
   global dbu
   set block [ord::get_db_block]
@@ -499,8 +409,10 @@ proc bin_use {cells} {
 }
 
 proc spread {cells position limit} {
+  global dbu
   lassign [bin_use $cells] size capacity used
   set moved 0
+  set distances {0}
   foreach inst $cells {
     if {![dict exists $position [$inst getName]]} continue
     lassign [dict get $position [$inst getName]] x y
@@ -509,7 +421,7 @@ proc spread {cells position limit} {
     set cx [expr {int($x) / $size}]
     set cy [expr {int($y) / $size}]
     set found ""
-    for {set ring 0} {$ring < 40 && $found eq ""} {incr ring} {
+    for {set ring 0} {$ring < 10 && $found eq ""} {incr ring} {
       set best ""
       for {set dx -$ring} {$dx <= $ring} {incr dx} {
         for {set dy -$ring} {$dy <= $ring} {incr dy} {
@@ -527,19 +439,44 @@ proc spread {cells position limit} {
       }
       set found $best
     }
-    if {$found eq ""} continue
+    if {$found eq ""} {
+      # no bin within 200 um has room: the least used of them
+      set best_use ""
+      for {set dx -9} {$dx <= 9} {incr dx} {
+        for {set dy -9} {$dy <= 9} {incr dy} {
+          set key [expr {$cx + $dx}],[expr {$cy + $dy}]
+          if {![dict exists $capacity $key] || ![dict get $capacity $key]} continue
+          set use [expr {([dict exists $used $key] ? [dict get $used $key] : 0) / double([dict get $capacity $key])}]
+          if {$best_use eq "" || $use < $best_use} {
+            set best_use $use
+            set found $key
+          }
+        }
+      }
+      if {$found eq ""} continue
+    }
     dict incr used $found $area
     if {$found ne "$cx,$cy"} {
       lassign [split $found ,] bx by
-      dict set position [$inst getName] [list [expr {($bx + 0.5) * $size}] [expr {($by + 0.5) * $size}]]
+      set nx [expr {($bx + 0.5) * $size}]
+      set ny [expr {($by + 0.5) * $size}]
+      lappend distances [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+      dict set position [$inst getName] [list $nx $ny]
       incr moved
     }
   }
-  puts "spreading: $moved of [llength $cells] new cells moved to a bin with room"
+  set distances [lsort -real $distances]
+  puts [format "spreading: %d of %d new cells moved to a bin with room, by %.0f um at most, median %.0f um" $moved \
+    [llength $cells] [lindex $distances end] [lindex $distances [expr {[llength $distances] / 2}]]]
   return $position
 }
 
-set position [spread $new_cells [mean_positions $new_cells] 0.75]
+set placer [expr {[info exists ::env(ECO_PLACER)] ? $::env(ECO_PLACER) : "gpl"}]
+if {$placer eq "spread"} {
+  set position [spread $new_cells [mean_positions $new_cells] 0.75]
+} else {
+  set position [mean_positions $new_cells]
+}
 set core [$block getCoreArea]
 foreach inst $new_cells {
   if {[dict exists $position [$inst getName]]} {
@@ -550,6 +487,12 @@ foreach inst $new_cells {
   }
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
+}
+if {$placer eq "gpl"} {
+  # The global placer spreads the new cells from where their neighbours pull them, every other cell fixed.
+  set locked [lock_others]
+  global_placement -skip_initial_place -density 0.75 -overflow 0.1 -skip_io
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 set targets [dict create]
 foreach inst $new_cells { dict set targets [$inst getName] [$inst getLocation] }
@@ -635,6 +578,9 @@ dict for {root_name flops} $clock_requests {
     if {!$sinks} continue
     set driver [net_driver $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+    # A delay cell that drives sinks itself is slow at eight loads (eco-3: 2.64 ns against release 1.0's latest
+    # 2.44 ns), so only a buffer's branch is copied.
+    if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} continue
     set chain {}
     set inst [$driver getInst]
     while 1 {
@@ -811,29 +757,6 @@ puts "scan enable and reset: $attach_count buffers"
 legalize
 step "clock, scan and reset joined"
 
-# Nets whose pins changed since release 1.0
-proc changed_nets {} {
-  global block before before_nets
-  set changed [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-      dict set changed $name $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lrange [dict get $before $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
-    }
-  }
-  return $changed
-}
-
 # Repair scope
 # Release 1.0's cells are dont_touch, and so are its nets, except the data nets that the patch changed. The clock,
 # scan enable and reset trees keep their own nets; the ECO's buffers on them are free.
@@ -881,7 +804,7 @@ puts "repair may change [dict size $changed] changed nets, of which $touchable a
  with [dict size $free_loads] cells on them left free"
 
 # Parasitics: the placer's estimate on the changed nets, sign-off's extraction on the rest
-proc refresh_parasitics {} {
+proc refresh_parasitics {{source placement}} {
   global work_dir release_dir before_nets before block
   set drop [open $work_dir/changed_nets.txt w]
   puts $drop [join [dict keys [changed_nets]] \n]
@@ -893,8 +816,9 @@ proc refresh_parasitics {} {
     if {![string match sg13g2_fill* [lindex $item 0]] && [$block findInst $name] eq "NULL"} { puts $drop "cell $name" }
   }
   close $drop
-  # read_spef drops every estimate, so the estimate of the changed nets is merged into the extracted file.
-  estimate_parasitics -placement -spef_file $work_dir/estimate.spef
+  # read_spef drops every estimate, so the estimate of the changed nets (from placement, or from the global
+  # route) is merged into the extracted file.
+  estimate_parasitics -$source -spef_file $work_dir/estimate.spef
   foreach corner {slow fast} {
     exec python3 eco/spef_filter.py --spef $release_dir/7_final_$corner.spef --drop $work_dir/changed_nets.txt \
       --add $work_dir/estimate_$corner.spef --out $work_dir/parasitics_$corner.spef >@ stdout
@@ -1068,8 +992,19 @@ puts $out "registers removed [llength $removed_flops]"
 close $out
 
 
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
+# Clock arrival at the slow corner, on the placer's estimate for the new wires, before routing
+set out [open $report_dir/6_eco_clock_leaves.txt w]
+lassign [core_sink_latency] count earliest latest
+puts $out [format "core_clk sinks %d, latency %.3f to %.3f ns, spread %.3f ns" $count $earliest $latest \
+  [expr {$latest - $earliest}]]
+foreach leaf $clock_leaves {
+  lassign $leaf parent cells net sinks
+  set arrivals [lsort -real [lmap sink $sinks {get_property [get_pins $sink/CLK] arrival_max_rise}]]
+  puts $out [format "leaf %s from %s through %s on %s, %d sinks at %.3f to %.3f ns: %s" [lindex $cells end] $parent \
+    [join $cells { }] $net [llength $sinks] [lindex $arrivals 0] [lindex $arrivals end] [join $sinks { }]]
+}
+close $out
+
 
 # Wires
 # Nets whose pins changed or moved are routed again. The detailed router writes a net with a non-default rule back
@@ -1083,157 +1018,64 @@ set rerouted {}
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
+    lappend rerouted [$net getName]
   }
 }
-if {$reroute_all} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+step "global route ended"
+
+# Repair at global route
+# The placer's estimate read the new cells' long wires at about half their routed capacitance (eco-3: setup
+# +0.001 ns after repair on that estimate, -1.750 ns once extracted), so setup and hold are repaired again on the
+# global route's estimate of the changed nets, in the same scope, and what this repair changes is routed again
+# incrementally.
+refresh_parasitics global_routing
+report_stage 6_eco_grt
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+for {set round 0} {$round < 3} {incr round} {
+  set reverted [keep_resized_in_place]
+  puts "resized release 1.0 cells that would overlap a neighbour, taken back: $reverted"
+  if {!$reverted} break
+  repair_timing -setup -repair_tns 100 -max_utilization 85 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+if {$reverted} { error "resized release 1.0 cells still overlap their neighbours after three repairs" }
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
+legalize
+check_placement -verbose
+dict for {name net} [changed_nets] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
+    lappend rerouted [$net getName]
   }
-  pin_access
-  global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $report_dir/6_eco_congestion.rpt -verbose
-} else {
-  global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 }
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+refresh_parasitics global_routing
+report_stage 6_eco_grt_repair
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 global_connect
 write_db $pnr_dir/6_eco_placed.odb
-step "global route ended"
+step "repaired at global route"
 
 # Detailed route
 # An ECO's detailed route can stop on a pin without an access point (DRT-1231) on a net that was not touched.
-# That net's wires are then destroyed as well and the route runs again.
-set_thread_count [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
-proc route {} {
-  global report_dir rerouted
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]} return
-    if {![regexp {DRT-1231} $message] || ![regexp {([^ ]+)/([^ /]+) } $message -> inst_name pin]} { error $message }
-    set net [[find_iterm $inst_name $pin] getNet]
-    puts "DRT-1231 on [$net getName]: its wires are destroyed and the route runs again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend rerouted $net
-  }
-  error "detailed route failed three times"
-}
+# That net's wires are then destroyed as well and the route runs again (eco/eco_route.tcl).
+set_thread_count 8
 route
 step "detailed route"
-
-set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-for {set round 0} {$antenna_nets && $round < 3} {incr round} {
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 20
-  check_placement -verbose
-  global_connect
-  route
-  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antennas.rpt]
-}
-step "antennas"
 set_thread_count $thread_count
 
-# Nets left without pins
-# The sweep keeps them until the incremental global route has ended, because the router crashed in
-# updateDirtyRoutes on nets destroyed while it was tracking changes.
-set empty 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    if {[$net getWire] ne "NULL"} { error "net [$net getName] has wires but no pins" }
-    odb::dbNet_destroy $net
-    incr empty
-  }
-}
-puts "$empty nets without pins removed"
-
-# Names
-# Cells and nets that the repair added take the ECO's prefix too. Registers keep their RTL names.
-set flop_names [dict create]
-foreach flop $new_flops { dict set flop_names [$flop getName] 1 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] || [dict exists $flop_names $name] || [string match ${prefix}* $name]} continue
-  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  $inst rename $prefix$name
-}
-set flop_nets [dict create]
-foreach flop $new_flops {
-  foreach iterm [$flop getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set flop_nets [[$iterm getNet] getName] 1 }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before_nets $name] || [dict exists $flop_nets $name] || [string match ${prefix}* $name]} continue
-  if {[$net getSigType] in {POWER GROUND}} continue
-  $net rename $prefix$name
-}
-
-# Reports
-set added {}
-set resized {}
-set moved {}
-set present [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_fill* $master]} continue
-  dict set present $name 1
-  if {![dict exists $before $name]} {
-    lappend added [list $name $master]
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if {$old_master ne $master} { lappend resized [list $name $old_master $master] }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { lappend moved $name }
-}
-set removed {}
-dict for {name item} $before {
-  if {[string match sg13g2_fill* [lindex $item 0]]} continue
-  if {![dict exists $present $name]} { lappend removed [list $name [lindex $item 0]] }
-}
-
-set out [open $report_dir/6_eco_cells.txt w]
-puts $out "cells added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
-foreach item $added { puts $out "added $item" }
-foreach item $removed { puts $out "removed $item" }
-foreach item $resized { puts $out "resized $item" }
-foreach name $moved { puts $out "moved $name" }
+# The round goes on after an extraction of this database in a session of its own (flow/extract.tcl), in
+# eco/eco_repair.tcl. What that session needs of this one is written beside the database.
+set out [open $work_dir/round_state.tcl w]
+puts $out "# Written by eco/eco_stage.tcl for eco/eco_repair.tcl"
+puts $out [list set before $before]
+puts $out [list set before_nets $before_nets]
+puts $out [list set new_flop_names [lmap flop $new_flops {$flop getName}]]
+puts $out [list set rerouted_names $rerouted]
+puts $out [list set leaf_count $leaf_count]
+puts $out [list set attach_count $attach_count]
 close $out
-
-set out [open $report_dir/6_eco_rerouted.txt w]
-puts $out "nets with wires destroyed [llength $rerouted]"
-foreach name [lsort [lmap net $rerouted {$net getName}]] { puts $out $name }
-close $out
-
-# Clock arrival at the slow corner, on the placer's estimate for the new wires
-set out [open $report_dir/6_eco_clock_leaves.txt w]
-lassign [core_sink_latency] count earliest latest
-puts $out [format "core_clk sinks %d, latency %.3f to %.3f ns, spread %.3f ns" $count $earliest $latest \
-  [expr {$latest - $earliest}]]
-foreach leaf $clock_leaves {
-  lassign $leaf parent cells net sinks
-  set arrivals [lsort -real [lmap sink $sinks {get_property [get_pins $sink/CLK] arrival_max_rise}]]
-  puts $out [format "leaf %s from %s through %s on %s, %d sinks at %.3f to %.3f ns: %s" [lindex $cells end] $parent \
-    [join $cells { }] $net [llength $sinks] [lindex $arrivals 0] [lindex $arrivals end] [join $sinks { }]]
-}
-close $out
-
-set drc_count 0
-if {[file exists $report_dir/6_eco_drc.rpt]} {
-  set drc_count [llength [regexp -all -inline -line {^violation type} [exec cat $report_dir/6_eco_drc.rpt]]]
-}
-set out [open $report_dir/6_eco.counts.txt w]
-puts $out "cells added [llength $added]"
-puts $out "cells removed [llength $removed]"
-puts $out "cells resized [llength $resized]"
-puts $out "release cells moved [llength $moved]"
-puts $out "nets with wires destroyed [llength $rerouted]"
-puts $out "clock leaves added $leaf_count"
-puts $out "scan and reset buffers added $attach_count"
-puts $out "router violations $drc_count"
-puts $out "antenna nets $antenna_nets"
-close $out
-puts [exec cat $report_dir/6_eco.counts.txt]
-
-write_db $pnr_dir/6_eco.odb
+write_db $pnr_dir/6_eco_routed.odb
 step "written"

@@ -58,17 +58,27 @@ $(eco_stage_work)/edits.tcl: $(eco_stage_netlist) $(eco_stage_release)/synth/hub
 # One ECO round: edits, placement of the new cells, clock leaves, scan, repair and routing
 # OpenROAD reads its script as it runs, so the round runs from a copy that an edit of eco/ cannot reach.
 eco-round: $(eco_stage_pnr)/6_eco.odb
-$(eco_stage_pnr)/6_eco.odb: $(eco_stage_work)/edits.tcl eco/eco_stage.tcl eco/spef_filter.py $(eco_stage_release_files) \
+# The round runs in three sessions: edits to detailed route (6_eco_routed.odb); extraction of that database; and
+# repair on the extraction, routing again, antennas, names and reports.
+eco_stage_scripts = eco/eco_stage.tcl eco/eco_repair.tcl eco/eco_route.tcl
+eco_stage_env = BUILD_DIR=$(ECO_STAGE_TREE) ECO_RELEASE_PNR=$(eco_stage_release_pnr) ECO_WORK=$(eco_stage_work) \
+  ECO_RELEASE_SCAN=$(eco_stage_release)/reports/scan_chains.txt
+$(eco_stage_pnr)/6_eco.odb: $(eco_stage_work)/edits.tcl $(eco_stage_scripts) eco/spef_filter.py $(eco_stage_release_files) \
   $(eco_stage_common) $(eco_stage_sdc)
 	@mkdir -p $(eco_stage_pnr) $(eco_stage_reports)
-	cp eco/eco_stage.tcl $(eco_stage_work)/eco_stage.tcl
-	BUILD_DIR=$(ECO_STAGE_TREE) ECO_RELEASE_PNR=$(eco_stage_release_pnr) ECO_WORK=$(eco_stage_work) \
-	  ECO_RELEASE_SCAN=$(eco_stage_release)/reports/scan_chains.txt \
-	  $(eco_stage_openroad) -log $(eco_stage_pnr)/6_eco.log $(eco_stage_work)/eco_stage.tcl > /dev/null \
-	  || { grep -E '^(\[ERROR|Error)' $(eco_stage_pnr)/6_eco.log; exit 1; }
+	cp $(eco_stage_scripts) $(eco_stage_work)/
+	$(eco_stage_env) $(eco_stage_openroad) -log $(eco_stage_pnr)/6_eco.log $(eco_stage_work)/eco_stage.tcl \
+	  > $(eco_stage_pnr)/6_eco.out 2>&1 || { grep -E '^(\[ERROR|Error|Signal)' $(eco_stage_pnr)/6_eco.out; exit 1; }
 	$(call no-missing-names,$(eco_stage_pnr)/6_eco.log)
+	BUILD_DIR=$(ECO_STAGE_TREE) STAGE=6_eco_routed $(eco_stage_openroad) -log $(eco_stage_pnr)/6_eco_extract.log \
+	  flow/extract.tcl > /dev/null
+	$(eco_stage_env) $(eco_stage_openroad) -log $(eco_stage_pnr)/6_eco_repair.log $(eco_stage_work)/eco_repair.tcl \
+	  > $(eco_stage_pnr)/6_eco_repair.out 2>&1 \
+	  || { grep -E '^(\[ERROR|Error|Signal)' $(eco_stage_pnr)/6_eco_repair.out; exit 1; }
+	$(call no-missing-names,$(eco_stage_pnr)/6_eco_repair.log)
 	@cat $(eco_stage_reports)/6_eco_before.summary.txt $(eco_stage_reports)/6_eco_repair.summary.txt \
-	  $(eco_stage_reports)/6_eco.counts.txt
+	  $(eco_stage_reports)/6_eco_grt_repair.summary.txt $(eco_stage_reports)/6_eco_extracted.summary.txt \
+	  $(eco_stage_reports)/6_eco_extracted_repair.summary.txt $(eco_stage_reports)/6_eco.counts.txt
 
 # Nets whose routing differs from release 1.0's, which sign-off's frozen check counts as rerouted
 eco-compare: eco-finish
