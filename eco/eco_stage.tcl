@@ -366,117 +366,13 @@ if {[llength $open_nets]} { error "[llength $open_nets] nets have loads but no d
 step "swept"
 
 # Placement of the new cells
-# Each new cell starts where its neighbours pull it, and is then legalized with every other cell locked.
+# Each new cell starts where its neighbours pull it, is spread by the global placer and then legalized with every
+# other cell locked.
 
 # Release 1.0's cells by row, for the overlap test of resized cells (keep_resized_in_place, in legalize)
 index_rows
 
-# Spreading
-# Legalization alone packs the new cells into the free sites nearest their targets, which filled the hub link's
-# area to its last site and left global routing with overflow there. Each new cell instead goes to the nearest
-# 20 um bin whose rows stay within 75% use with it (or the least used bin within 200 um), its target kept where
-# its own bin has room, and is then legalized.
-proc bin_use {cells} {
-  global dbu
-  set block [ord::get_db_block]
-  set size [expr {20 * $dbu}]
-  set core [$block getCoreArea]
-  set capacity [dict create]
-  set used [dict create]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    for {set bx [expr {[$box xMin] / $size}]} {$bx * $size < [$box xMax]} {incr bx} {
-      set by [expr {[$box yMin] / $size}]
-      set width [expr {min([$box xMax], ($bx + 1) * $size) - max([$box xMin], $bx * $size)}]
-      dict incr capacity $bx,$by [expr {$width * ([$box yMax] - [$box yMin])}]
-    }
-  }
-  set skip [dict create]
-  foreach inst $cells { dict set skip [$inst getName] 1 }
-  foreach inst [$block getInsts] {
-    if {[dict exists $skip [$inst getName]]} continue
-    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $size}]} {$bx * $size < [$box xMax]} {incr bx} {
-      for {set by [expr {[$box yMin] / $size}]} {$by * $size < [$box yMax]} {incr by} {
-        set width [expr {min([$box xMax], ($bx + 1) * $size) - max([$box xMin], $bx * $size)}]
-        set height [expr {min([$box yMax], ($by + 1) * $size) - max([$box yMin], $by * $size)}]
-        dict incr used $bx,$by [expr {$width * $height}]
-      }
-    }
-  }
-  return [list $size $capacity $used]
-}
-
-proc spread {cells position limit} {
-  global dbu
-  lassign [bin_use $cells] size capacity used
-  set moved 0
-  set distances {0}
-  foreach inst $cells {
-    if {![dict exists $position [$inst getName]]} continue
-    lassign [dict get $position [$inst getName]] x y
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set cx [expr {int($x) / $size}]
-    set cy [expr {int($y) / $size}]
-    set found ""
-    for {set ring 0} {$ring < 10 && $found eq ""} {incr ring} {
-      set best ""
-      for {set dx -$ring} {$dx <= $ring} {incr dx} {
-        for {set dy -$ring} {$dy <= $ring} {incr dy} {
-          if {max(abs($dx), abs($dy)) != $ring} continue
-          set key [expr {$cx + $dx}],[expr {$cy + $dy}]
-          if {![dict exists $capacity $key]} continue
-          set use [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-          if {$use + $area > $limit * [dict get $capacity $key]} continue
-          set distance [expr {abs($dx) + abs($dy)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best $key
-            set best_distance $distance
-          }
-        }
-      }
-      set found $best
-    }
-    if {$found eq ""} {
-      # no bin within 200 um has room: the least used of them
-      set best_use ""
-      for {set dx -9} {$dx <= 9} {incr dx} {
-        for {set dy -9} {$dy <= 9} {incr dy} {
-          set key [expr {$cx + $dx}],[expr {$cy + $dy}]
-          if {![dict exists $capacity $key] || ![dict get $capacity $key]} continue
-          set use [expr {([dict exists $used $key] ? [dict get $used $key] : 0) / double([dict get $capacity $key])}]
-          if {$best_use eq "" || $use < $best_use} {
-            set best_use $use
-            set found $key
-          }
-        }
-      }
-      if {$found eq ""} continue
-    }
-    dict incr used $found $area
-    if {$found ne "$cx,$cy"} {
-      lassign [split $found ,] bx by
-      set nx [expr {($bx + 0.5) * $size}]
-      set ny [expr {($by + 0.5) * $size}]
-      lappend distances [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
-      dict set position [$inst getName] [list $nx $ny]
-      incr moved
-    }
-  }
-  set distances [lsort -real $distances]
-  puts [format "spreading: %d of %d new cells moved to a bin with room, by %.0f um at most, median %.0f um" $moved \
-    [llength $cells] [lindex $distances end] [lindex $distances [expr {[llength $distances] / 2}]]]
-  return $position
-}
-
-set placer [expr {[info exists ::env(ECO_PLACER)] ? $::env(ECO_PLACER) : "gpl"}]
-if {$placer eq "spread"} {
-  set position [spread $new_cells [mean_positions $new_cells] 0.75]
-} else {
-  set position [mean_positions $new_cells]
-}
+set position [mean_positions $new_cells]
 set core [$block getCoreArea]
 foreach inst $new_cells {
   if {[dict exists $position [$inst getName]]} {
@@ -488,12 +384,13 @@ foreach inst $new_cells {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
 }
-if {$placer eq "gpl"} {
-  # The global placer spreads the new cells from where their neighbours pull them, every other cell fixed.
-  set locked [lock_others]
-  global_placement -skip_initial_place -density 0.75 -overflow 0.1 -skip_io
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
+# The global placer then spreads the new cells from there, every other cell fixed, to a density of 0.75. Packed
+# into the nearest free sites by legalization alone, they filled the hub link's area to its last site and global
+# routing overflowed there (eco-3b); spread greedily over 20 um bins to 75% use, they moved a median
+# of 109 um from their targets, and setup read -2.27 ns on the extracted wires (eco-4).
+set locked [lock_others]
+global_placement -skip_initial_place -density 0.75 -overflow 0.1 -skip_io
+foreach inst $locked { $inst setPlacementStatus PLACED }
 set targets [dict create]
 foreach inst $new_cells { dict set targets [$inst getName] [$inst getLocation] }
 legalize

@@ -14,4 +14,8 @@ if {[info exists ::env(ROUTING)] && $::env(ROUTING)} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Layers/TopMetal*" visible false
 }
+# Cells whose names match HIGHLIGHT (release 1.1's picture: the ECO's cells) in the first highlight colour
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+  foreach pattern $::env(HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
+}
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -19,7 +19,7 @@ ECO_MAKE = DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory BUILD=$(ECO_
   GATESIM_DESIGN=eco/design.json GRAY_STAGE=7_final GRAY_DB=$(ECO_PNR)/7_final.odb
 eco_old = $(foreach file,$(1),-o $(ECO_PNR)/$(file))
 
-.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-frozen eco-checks eco-flow-timing eco-signoff
+.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-frozen eco-picture eco-checks eco-flow-timing eco-signoff
 
 # Patched sources
 eco-sources: $(ECO_SRC)/patched.txt
@@ -49,7 +49,13 @@ eco-gds: eco-finish
 	$(ECO_MAKE) $(call eco_old,7_final.odb 7_final.def) gds
 
 # Views and their committed copies, which the ECO's sign-off compares under handoff/release_1_1
+# The built files are marked old for make, which then would not see that they changed, so views older than the
+# final database or GDS are removed first (eco-3's views stood beside eco-5's layout once).
 eco-views: eco-gds
+	@for file in $(ECO_PNR)/7_final.odb $(ECO_PNR)/7_final.gds; do \
+	  if [ -f $(ECO_DIR)/views/manifest.txt ] && [ $$file -nt $(ECO_DIR)/views/manifest.txt ]; then \
+	    echo "views older than $$file: built again"; rm -f $(ECO_DIR)/views/manifest.txt; fi; \
+	done
 	$(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) views
 
 eco-handoff: eco-views
@@ -60,6 +66,17 @@ eco-handoff: eco-views
 # committed with them. eco-signoff fails when they differ from the build's report.
 eco-frozen: $(ECO_PNR)/6_eco.odb
 	$(PYTHON_EXE) eco/frozen_except.py --cells $(ECO_DIR)/reports/6_eco_cells.txt --config $(ECO_CONFIG)
+
+# Picture of the ECO's final layout, cells only, with the ECO's cells and the new registers highlighted
+# (doc/images/release_1_1.png is a copy). The GUI runs under xvfb-run, as for make picture.
+ECO_HIGHLIGHT = eco_* u_hub_link.setup_slot_* u_hub_link.landing_slot* u_hub_link.shown_* u_hub_link.setup_count* \
+  u_hub_link.in_stale*
+eco-picture: $(ECO_DIR)/reports/placed_eco.png
+$(ECO_DIR)/reports/placed_eco.png: $(ECO_PNR)/7_final.odb flow/layout_image.tcl flow/layout_image_view.tcl
+	BUILD_DIR=$(ECO_DIR) STAGE=7_final HIGHLIGHT="$(ECO_HIGHLIGHT)" IMAGE=$(abspath $@) RESOLUTION=2.6 timeout 600 \
+	  xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -exit flow/layout_image.tcl \
+	  > $(ECO_DIR)/reports/placed_eco_image.log 2>&1
+	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # Our own scripts on the ECO's layout
 # Each runs even when an earlier one fails, and the target fails if any did.

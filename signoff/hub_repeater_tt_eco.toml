@@ -853,6 +853,12 @@ except = [
 figure = "cells_moved"
 max = 0
 
+# Release 1.0 nets routed differently: 3,838 in run eco-5 (the release 1.1 layout), bounded with a margin of 20%
+# for the router's changes to neighbouring wires in a rerun (design review, E6)
+[[goal]]
+figure = "nets_rerouted"
+max = 4600
+
 # Hand-off views of release 1.1, committed by make eco-handoff
 [[rebuilt]]
 committed = "handoff/release_1_1/hub_repeater_tt.lef"
