@@ -297,8 +297,9 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
      - make scan-enable-report times the tree from the port to every SCE pin on the routed layout
        with extracted parasitics, at the slow and fast corners, against the tester's 20 ns less the
        clock spread, with a fault case. It runs in make signoff on both releases.
-     - make scan-enable-report on release 1.0 (5.543 ns slow, margin 11.283 ns). Release 1.1 has no
-       layout yet (runs/eco_1.rst).
+     - make scan-enable-report on release 1.0 (1.437 to 5.543 ns slow, margin 11.283 ns) and on
+       release 1.1, run eco-5 (1.437 to 5.861 ns slow, margin 10.974 ns; 54 of the ECO's buffers on
+       the tree).
    * - D4
      - The layout has no spare cells, so a metal-only ECO is not possible, and release 1.1 must
        place new cells.
@@ -306,8 +307,8 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
      - Judged
      - Release 1.1 is an all-layer ECO with every release 1.0 cell locked. Spare cells are left
        to the next full layout change.
-     - eco-trial moved no release 1.0 cell (eco/route_compare.py and the round's own count). The
-       frozen check of sign-off waits for release 1.1's layout.
+     - eco-trial and eco-5 moved no release 1.0 cell (the round's own count); on eco-5 sign-off's
+       frozen check passed on placement with cells_moved 0, against the goal of 0.
 
 Review of the release 1.1 plan
 ------------------------------
@@ -356,23 +357,27 @@ test=hub_link (eco/bench.patch).
        and splitting a release 1.0 leaf changes its sinks' driver, which the frozen clock tree
        forbids.
      - Serious
-     - Built, open
+     - Fixed
      - The ECO's own leaf buffers, driven from the parent nets of the hub link's leaves, at most 8
        sinks each, and its own buffers on scan_en and the resets. No release 1.0 sink changes its
-       driver. They are listed under the frozen check's exceptions.
-     - eco-trial (10 leaves, 20 buffers, core_clk skew 0.570 ns). Sign-off and make clock-report
-       wait for release 1.1's layout (runs/eco_1.rst).
+       driver. They are listed under the frozen check's exceptions. Only branches that end in a
+       buffer are copied: a copied delay cell driving eight sinks put them 0.20 ns after release
+       1.0's latest (eco-3).
+     - eco-5, the release 1.1 layout (runs/eco_2.rst): 27 leaves and 54 buffers, sign-off's frozen
+       check passes on clock_tree with exactly those exceptions, and make clock-report gives
+       core_clk 1.943 to 2.442 ns at the slow corner, 0.500 ns of skew.
    * - E4
      - Hold repair after routing and fill left its delay cells without sites and wires, so routing
        and LVS fail.
      - Serious
-     - Built, open
-     - One ECO round in the documented order: edits, repair, detailed placement of the new cells
-       with the old ones locked, routing, antenna repair and routing again, then fill. No cell is
-       added after fill.
-     - eco-trial routed with 0 violations and 0 antenna nets. On the real patch the round has not
-       converged (eco-1: setup -0.71 ns at the link clock gate's enable, 32,967 violations in the
-       first detailed-route pass).
+     - Fixed
+     - One ECO round in the documented order: edits, repair, placement of the new cells with the
+       old ones locked, routing, antenna repair and routing again, then fill. No cell is added after
+       fill. On the real patch the round needed more than the plan: the new cells spread by the
+       global placer, repair at global route, and a second repair on the extraction of the first
+       routing (a session of its own after flow/extract.tcl), each with its routing again.
+     - eco-5 (runs/eco_2.rst): 0 router violations, 0 antenna nets, release 1.0 cells moved 0;
+       setup +0.068 ns, hold +0.106 and +0.032 ns at the finish stage's extraction.
    * - E5
      - The plan ACKed a SETUP to any endpoint, but a non-control endpoint ignores a SETUP, and
        release 1.0 forwards {SETUP, 1} too.
@@ -385,11 +390,11 @@ test=hub_link (eco/bench.patch).
      - A bound on nets rerouted taken from the nets whose pins changed is exceeded, because the
        router also moves neighbouring wires and clock trunks.
      - Minor
-     - Open
-     - The goal on nets_rerouted is to be set from the measured ECO run with a stated margin.
-       eco-trial measured 445 release 1.0 nets routed differently where the round destroyed the
-       wires of 201, so the router moved more than as many again.
-     - eco-trial (eco/route_compare.py). The real patch's bound waits for its routed round.
+     - Fixed
+     - The goal on nets_rerouted is set from the measured ECO run with a stated margin: sign-off
+       counted 3,838 release 1.0 nets routed differently on eco-5, where the round destroyed the
+       wires of 630, so the goal is at most 4,600 (20% margin).
+     - eco-trial (445 against 201 destroyed) and eco-5 (sign-off's frozen check, runs/eco_2.rst).
    * - E7
      - An endpoint 0 response that the controller stored in buffer 1 for a transfer that a new
        SETUP aborted is sent to the first IN of the new transfer. This is a fault of release 1.0.

@@ -630,3 +630,28 @@ What the chip must provide
   the chip's own drop up to them within its share of the IR budget.
 * A diode or an antenna check of its own on every wire that ends at a block input pin.
 * Metal, active and poly fill over the block, and the density check of the whole chip.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0's layout (Specification, Hub controller link in release 1.1;
+run eco-5 in runs/eco_2.rst). For the chip it changes the following, and nothing else.
+
+* Hub controller link. Every good SETUP to the hub's endpoint 0 is answered ACK and reaches hc_out
+  in order with the OUT frames acknowledged for its transfer; the item above about the NAK to a
+  SETUP holds for release 1.0 only. The controller must answer only the latest SETUP that it has
+  taken from hc_out: an endpoint 0 frame that it began on hc_in before it took that SETUP's last
+  byte is discarded, and an IN to endpoint 0 gets NAK until the answer is there. The
+  section Hub controller link of Ports and registers gives the release 1.1 rules in full.
+* Ports, pins, pin order, outline, LEF and port budgets are release 1.0's. Sign-off's frozen check
+  compares the pins, their order and the outline with release 1.0's database, and the port
+  budgets are the same SDC. The views are in handoff/release_1_1.
+* Scan. The 212 new registers join chain 0, which grows from 807 to 1,019 flops; the other seven
+  chains are unchanged. A load therefore takes 1,019 shift cycles, 40.8 us at 25 MHz, and a
+  tester's patterns for release 1.0 do not fit release 1.1. The scan chain description in
+  handoff/release_1_1 gives the new order. make scan-shift passes on all eight chains (release 1.1
+  layout).
+* Clocks. core_clk reaches its sinks at 1.943 to 2.442 ns at the slow corner (release 1.0: 1.940
+  to 2.438 ns); the receive and APB trees are unchanged.
+* Power. make power-report on the release 1.1 layout gives 4.761 mW idle against 37.851 mW in the
+  workload's load window at the typical corner, 12.6% (release 1.0: 4.754 and 37.738 mW).

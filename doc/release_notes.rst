@@ -1,14 +1,14 @@
 Release notes
 =============
 
-Release 1.1 (in work, not released)
------------------------------------
+Release 1.1 (layout signed off in the build tree, not yet released)
+-------------------------------------------------------------------
 
 Release 1.1 accepts every good SETUP to endpoint 0 (Specification, Hub controller link in release
 1.1) and is built as an ECO on release 1.0's routed database, so that release 1.0's sources and
-scripts stay as they are and ``make`` still rebuilds release 1.0. It has not been released: the
-ECO round has not yet produced a routed layout of the real patch, so there is no release 1.1
-layout, sign-off verdict or hand-off set.
+scripts stay as they are and ``make`` still rebuilds release 1.0. Its layout is run eco-5
+(runs/eco_2.rst): SIGNOFF_VERDICT_ECO. It is not released, because the single ``make signoff``
+of both releases from a clean checkout has not run.
 
 What is done
 ~~~~~~~~~~~~
@@ -20,8 +20,13 @@ What is done
   The twelve bench runs pass on the patched RTL, and the new cases in test=hub_link fail on
   release 1.0's RTL. The ECO configuration's source checks (lock, design, bench, coverage,
   mutants) pass on the patched copy in CI (run verification-4).
-* The ECO stage (eco/netlist_patch.py, eco/eco_stage.tcl) ran to GDS on a trial patch with no
-  release 1.0 cell moved or resized, no router violation and release 1.0's slack (run eco-trial).
+* The ECO round (``make eco-round``: eco/netlist_patch.py, eco/eco_stage.tcl, flow/extract.tcl,
+  eco/eco_repair.tcl) on release 1.0's 7_final.odb: 2,192 cells added, 495 removed, none resized,
+  no release 1.0 cell moved, 0 router violations, 0 antenna nets; setup +0.068 ns and hold +0.106
+  and +0.032 ns at the finish stage's extraction; core_clk 1.943 to 2.442 ns. Sign-off's frozen
+  check passes with exceptions generated from the round's cell report (``make eco-frozen``) and
+  counts 3,838 nets rerouted, under the goal of 4,600.
+* Our scripts on the release 1.1 layout (``make eco-checks``): ECO_CHECKS_LINE.
 * The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml) with the same locked limits,
   the [frozen] table on release 1.0's 7_final.odb, [[rebuilt]] entries for handoff/release_1_1 and
   [[fault]] entries for our scripts on the ECO's layout.
@@ -32,15 +37,45 @@ What is done
 What is open
 ~~~~~~~~~~~~
 
-* The ECO round on the real patch (runs eco-1 and eco-2): after repair the enable of the hub
-  link's clock gate missed setup by 0.71 ns in eco-1, and the first detailed-route pass left
-  32,967 violations around 1,900 new cells. The frozen exceptions, the bound on nets_rerouted, the
-  views and the sign-off of release 1.1 all wait for a routed round.
-* ``make signoff`` therefore fails in its release 1.1 half, and no single run of it from a clean
-  checkout has passed for both configurations.
+* One uninterrupted ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the
+  ECO and signs off both, has not run. The release 1.1 figures come from the build tree in which
+  the ECO round was developed, whose release 1.0 layout is the one that run release-1.0-rerun
+  signed off (rebuilt from release 1.0's sources in a clean clone).
+* Scan chain 0 holds the 212 new registers (1,019 flops against 807 on the others), so a load
+  takes 1,019 shift cycles; the chains were not rebalanced, since that would rewire release 1.0's
+  chains.
 * The receive trees' insertion (D2) stays as in release 1.0, since an ECO keeps the clock tree.
-* Release 1.0's open items above hold for release 1.1 too, except the SETUP NAK, which release 1.1
+* Release 1.0's open items below hold for release 1.1 too, except the SETUP NAK, which release 1.1
   removes.
+
+The hand-off set of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-views`` writes the set into build/eco/views, and ``make eco-handoff`` copies the small
+text views into handoff/release_1_1. The LEF, the func SDC and the pin map are byte for byte
+release 1.0's; the shift SDC differs in the reference pins of the port budgets, which follow the
+clock tree's mean arrival. The sums are from the manifest of run eco-5.
+
+.. code-block:: text
+
+   file                                   bytes  SHA-256
+   hub_repeater_tt.gds               59,819,364  971cd0aea9c79203373692163d66370feed1ffbdffe4e6fb8a8938f08a395e46
+   hub_repeater_tt.v                  6,033,815  0f5aea5c1a790930eff579435b74e74e2976127cb40bbb02ed0cc9e68a2d44f0
+   hub_repeater_tt_physical.v        12,797,979  80cbb5e126fd56687b48a481aca9c08f8148e93058541b13a4656dd629d2a1d1
+   hub_repeater_tt.lef                   41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
+   hub_repeater_tt_func_slow.lib        184,901  972ca728fa2d1e05c37382152df080b790665d2bb68577d340ef9443cf74970e
+   hub_repeater_tt_func_typ.lib         184,897  13b4b311f8aafdef0f518192927a3df257844cbc06776c91fe417d08f24b4050
+   hub_repeater_tt_func_fast.lib        184,902  b4d01300edecd56c1fa87f0c6cf798991de53fc6240febd7cf079d26f9116445
+   hub_repeater_tt_shift_slow.lib       180,395  a63e48789c83c04550dde214556d1f77825b6c4a98dce507cb250fda0b2e1321
+   hub_repeater_tt_shift_typ.lib        180,392  57b4d568bdac446ed78be96178f26b07cbefd2e7f5ce87738855187d4b933c6f
+   hub_repeater_tt_shift_fast.lib       180,396  80b9a55d69d1d0886ce03e576b95b48ec64da586def898fd3cd645070bc5511c
+   hub_repeater_tt_func.sdc             105,469  bbfc15074a17763a46cdf50cddf48b42f22ab92446fe171bfb7076e0c31d227f
+   hub_repeater_tt_shift.sdc             91,430  93de635c942f3b76f1a1d686bdc05db3ca09152281fc8550e37a2e4a88b6762b
+   hub_repeater_tt_scan.def             487,976  ec1ba80ccb0683f1f0bb4c52f8cb21d106920fb1b1b10ad005199a8239ce8be4
+   hub_repeater_tt_pins.csv              12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
+   hub_repeater_tt_slow.spef         52,221,922  b03bc326b57442ceb48e1045fd59069fe8814dc4baf3c46e092ef0e62abaa9c5
+   hub_repeater_tt_typ.spef          52,221,921  b7f3385009ce0a20050f347497bc682afa0754ec049ea62e912aaeb51e9416dd
+   hub_repeater_tt_fast.spef         52,221,922  9b4b91d6f13fc98cde9a756a870a46530eedbcc192220fac2f3eb7b683168444
 
 Release 1.0
 -----------

@@ -220,3 +220,60 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck, 590 rules), 0 (router)
      - 41,565 placed, 841,936 um2
+   * - `eco-3a <eco_2.rst>`_
+     - working tree after 1f237f3
+     - New cells packed by legalization; incremental global route (10.5 min); detailed route stopped
+       after 60 minutes
+     - +0.021 (func, estimate)
+     - 0
+     - +0.106 slow, +0.032 fast (estimate)
+     - 0
+     - n/a
+     - 1,821 cells added by the netlist patch, 212 flops
+   * - `eco-3b <eco_2.rst>`_
+     - working tree after 1f237f3
+     - New cells packed; every wire destroyed and a fresh global route: stopped on overflow
+     - +0.021 (func, estimate)
+     - 0
+     - n/a
+     - 220
+     - n/a
+     - as eco-3a
+   * - `eco-3 <eco_2.rst>`_
+     - 3f134ad, own antenna diodes
+     - New cells spread over 20 um bins; routed to GDS
+     - -1.750 (func, flow extraction)
+     - -50.81
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (router)
+     - 2,227 added, 495 removed, 5 resized, 0 moved; core_clk skew 0.699 ns
+   * - `eco-4 <eco_2.rst>`_
+     - between 3f134ad and 6171411
+     - Repair at global route and on the first routing's extraction; not taken to GDS
+     - -0.303 (func, extraction and estimate)
+     - -7.21
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (router)
+     - 2,327 added, 495 removed, 8 resized, 0 moved
+   * - `eco-5 <eco_2.rst>`_
+     - 6171411 (global placer); the release 1.1 layout
+     - Routed, antennas, finish, GDS and views
+     - +0.068 (func, flow extraction)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,192 added, 495 removed, 0 resized, 0 moved (sign-off: 2,175, 494, 0, 0; 3,838 nets
+       rerouted)
+   * - eco-record
+     - de87581 on eco-5's layout
+     - Release 1.1's configuration with --record: SIGNOFF PASS, 31 checks (levels, faults and record
+       not applicable); figures written to runs/signoff.csv
+     - +0.068 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,269 placed, 868,472 um2

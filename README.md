@@ -22,13 +22,19 @@ our fault cases too) gave SIGNOFF PASS with nothing pending. The hand-off views 
 handoff/, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what is open and
 the sums of the hand-off set. RTL freeze was declared at a207630, and the outline was fixed from it.
 
-**Release 1.1, in work and not released.** Release 1.1 accepts every good SETUP to the hub's
-endpoint 0, as an ECO on release 1.0's routed database (specification, Hub controller link in
-release 1.1). The rules, the Murphi model, the RTL and bench patches (eco/), the ECO stage and the
-ECO's sign-off configuration are in place, and the ECO configuration's source checks pass in CI.
-The ECO round has run to GDS on a trial patch only; on the real patch it has not converged (runs
-eco-1 and eco-2 in [runs/eco_1.rst](runs/eco_1.rst)), so there is no release 1.1 layout, targets
-table or sign-off verdict yet, and `make signoff` fails in its release 1.1 half.
+**Release 1.1: layout built and signed off in the build tree, not released.** Release 1.1 accepts
+every good SETUP to the hub's endpoint 0, as an ECO on release 1.0's routed database
+(specification, Hub controller link in release 1.1). Run eco-5 ([runs/eco_2.rst](runs/eco_2.rst))
+is its layout: 2,192 cells added, 495 removed, none resized and no release 1.0 cell moved, routed
+with 0 violations. On it the ECO's sign-off configuration gave ECO_VERDICT, and every one of our
+scripts and its fault case passed (`make eco-checks`). The single `make signoff` from a clean
+checkout that rebuilds release 1.0 and applies the ECO has not run, so release 1.1 is not released.
+
+![Release 1.1 layout](doc/images/release_1_1.png)
+
+The picture is the final layout of run eco-5 (`make eco-picture`), cells only, with the ECO's cells
+and the 212 new registers highlighted in green: most sit in one cluster under the bulk buffer's
+SRAM, between the hub link's logic and the bulk buffer.
 
 Open, and listed in the release notes: five surviving mutants (three clock-gate enable terms that
 change no port, the bulk buffer's allocation turn and TT1's late-result case), no memory test of the
@@ -36,6 +42,8 @@ SRAMs through the block, DRC without the density rules and no metal fill, and th
 the specification lists.
 
 ## Targets and results
+
+### Release 1.0
 
 Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed and extracted layout.
 
@@ -64,6 +72,35 @@ mutants 90.0% and 90.0% caught (bars 85% and 70%), with the survivors listed in
 runs/verification_3.rst; equivalence and the RTL comparison pass; our four-state check finds all
 36 control output bits known after reset. The flow's worst slack on the routed databases agrees
 with sign-off's within 1 ps in both modes (run closure-2).
+
+### Release 1.1
+
+Figures are from run eco-5, the release 1.1 layout, on the routed and extracted layout: sign-off's
+from its record run on it (signoff run --record, SIGNOFF PASS, 31 checks), our scripts' from
+`make eco-checks`. The limits are release 1.0's; release 1.0's figure is in brackets.
+
+| Target | Limit | Measured | Check | State |
+|---|---|---|---|---|
+| Setup, func and shift, slow corner | WNS at least 0 | func +0.068 ns (+0.124), shift +3.132 ns (+3.132) | sign-off slack | met |
+| Hold, func and shift, slow, typical and fast corners | WNS at least 0 | func +0.106, +0.066, +0.032 ns; shift +0.123, +0.066, +0.032 ns | sign-off slack | met |
+| Core clock insertion delay and skew | 2.7 ns, 0.6 ns | 2.442 ns, 0.500 ns slow (2.438, 0.498) | make clock-report | met |
+| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.709 ns and 0.190 ns, as release 1.0 | make clock-report | met |
+| Gray pointer bus and write-pointer rule | 0.8 ns, 4.0 ns; 0.8 ns | pass at every port and corner | make gray-bus | met |
+| Latency and port skew | 7 cycles, 0 cycles | 5.981 cycles at most, 0 | make latency-report | met |
+| Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | sign-off bench | met |
+| Idle standard-cell power | at most 15% of full load | 4.761 mW against 37.851 mW, 12.6% (typical) | make power-report | met |
+| Static IR drop, DRC, LVS, electrical | as release 1.0 | all pass (DRC without density) | sign-off ir, drc, lvs, electrical | met |
+| Scan shift through every chain | all chains | 8 chains, 6,666 flops (chain 0: 1,019), 0 mismatches | make scan-shift | met |
+| scan_en tree against the tester's 20 ns | margin at least 0 | 1.437 to 5.861 ns slow, margin 10.974 ns (11.283) | make scan-enable-report | met |
+| Release 1.0 cells moved | 0 | 0 | sign-off goals (cells_moved) | met |
+| Release 1.0 nets rerouted | at most 4,600 (measured 3,838 + 20%) | 3,838 | sign-off goals (nets_rerouted) | met |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass (494 removed cells, 212 registers, the ECO's clock leaves) | sign-off frozen | met |
+| Cells | recorded | 2,175 added, 494 removed, 0 resized by sign-off's count; 43,269 placed with the SRAMs; cell area 868,472 um2 (841,936) | sign-off frozen, size | recorded |
+
+Function checks on release 1.1's patched RTL: the twelve bench runs pass on the RTL and in gate
+simulation of the ECO's final netlist; coverage and mutants pass (run verification-4 and the record
+run, with release 1.0's five survivors); equiv proves the ECO netlist against the resynthesized
+patched RTL, and the RTL comparison passes.
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
 that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, with release 1.1's source checks running beside release 1.0's.
@@ -98,8 +135,9 @@ package `xvfb`).
 | `make report-placed` | Synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, and the placed timing report in both modes |
 | `make cts route eco finish gds` | Clock trees with timing repair in both modes, global and detailed routing, the hold, slew and antenna ECO on the routed database, fill, final database, SPEF for each corner, and the GDS |
 | `make eco-sources`, `make eco-synth` | Release 1.1: copy rtl/, tb/ and model/ to build/eco/src and apply eco/hub_link.patch and eco/bench.patch; synthesize the copy with release 1.0's settings |
-| `make eco-patch`, `make eco-round` | Release 1.1: the netlist patch (changed fan-in cones found against release 1.0's netlist) and the scripted ECO round on release 1.0's 7_final.odb, to build/eco/pnr/6_eco.odb |
+| `make eco-patch`, `make eco-round` | Release 1.1: the netlist patch (changed fan-in cones found against release 1.0's netlist) and the scripted ECO round on release 1.0's 7_final.odb, to build/eco/pnr/6_eco.odb, in three sessions: edits, placement, repair and detailed route; extraction; repair on the extraction, routing again and antenna diodes |
 | `make eco-finish eco-gds eco-views` | Release 1.1: fill, final database, SPEF for each corner, GDS and views, by release 1.0's own finish stage |
+| `make eco-frozen`, `make eco-picture` | Release 1.1: write the frozen check's exceptions into signoff/hub_repeater_tt_eco.toml from the round's cell report (eco-signoff fails if they differ); draw the ECO layout with its cells highlighted |
 | `make eco-checks`, `make eco-flow-timing`, `make eco-signoff` | Release 1.1: our own scripts and their fault cases on the ECO's layout, the flow's slack beside sign-off's, and the ECO's sign-off with the release bars |
 | `make gray-bus`, `make four-state`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report`, `make cell-classes`, `make check-views`, `make scan-enable-report` | Our own scripts (each has a `-fault` target that must fail on a bad input) |
 | `make flow-timing` | The flow's worst slack beside sign-off's on the routed databases before and after the ECO |
