@@ -7,7 +7,7 @@ Release 1.1 (layout signed off in the build tree, not yet released)
 Release 1.1 accepts every good SETUP to endpoint 0 (Specification, Hub controller link in release
 1.1) and is built as an ECO on release 1.0's routed database, so that release 1.0's sources and
 scripts stay as they are and ``make`` still rebuilds release 1.0. Its layout is run eco-5
-(runs/eco_2.rst): SIGNOFF_VERDICT_ECO. It is not released, because the single ``make signoff``
+(runs/eco_2.rst): sign-off with --record gave SIGNOFF PASS (31 checks), and the run with the release bars is recorded in runs/eco_2.rst. It is not released, because the single ``make signoff``
 of both releases from a clean checkout has not run.
 
 What is done
@@ -26,7 +26,9 @@ What is done
   and +0.032 ns at the finish stage's extraction; core_clk 1.943 to 2.442 ns. Sign-off's frozen
   check passes with exceptions generated from the round's cell report (``make eco-frozen``) and
   counts 3,838 nets rerouted, under the goal of 4,600.
-* Our scripts on the release 1.1 layout (``make eco-checks``): ECO_CHECKS_LINE.
+* Our scripts on the release 1.1 layout (``make eco-checks``): every script and its fault case passes: Gray bus, four-state, scan shift on all eight chains
+  (chain 0 1,019 flops), clock report (core_clk skew 0.500 ns), latency, workload activity, power
+  (12.6% idle), cell classes, view check and scan-enable report (margin 10.974 ns).
 * The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml) with the same locked limits,
   the [frozen] table on release 1.0's 7_final.odb, [[rebuilt]] entries for handoff/release_1_1 and
   [[fault]] entries for our scripts on the ECO's layout.

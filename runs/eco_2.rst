@@ -135,9 +135,33 @@ The layout picture (doc/images/release_1_1.png, ``make eco-picture``) shows the 
 the new registers highlighted: most sit in one cluster below the bulk buffer's SRAM, between the
 hub link and the bulk buffer, with the rest scattered where their cones end.
 
+Sign-off of eco-5
+-----------------
+
+``make eco-checks`` ran our scripts and their fault cases on the eco-5 layout in 46 minutes, all
+passing: Gray bus, four-state, scan shift on all eight chains (chain 0 with the 212 new registers,
+1,019 flops), clock report (core_clk 1.943 to 2.442 ns, 0.500 ns of skew, slow), latency (at most
+5.981 cycles, no port skew), workload activity, power (4.761 mW idle against 37.851 mW, 12.6%,
+typical), cell classes (the ECO's 1,980 cells in their own classes, none unclassified), view check,
+and the scan_en tree (1.437 to 5.861 ns slow, margin 10.974 ns).
+
+``make eco-flow-timing`` put the flow's slack beside sign-off's on the final database: func setup
++0.068 ns, hold +0.106 ns slow and +0.032 ns fast, shift setup +3.132 ns and hold +0.123 and +0.032
+ns, equal in both to the printed nanosecond.
+
+Sign-off with the ECO configuration ran twice on this layout in the build tree: once with
+``--record`` (run eco-record: SIGNOFF PASS, 31 checks, levels, faults and record not applicable),
+which wrote the configuration's figures to runs/signoff.csv, and once with the release bars (run
+release-1.1-signoff), whose verdict is recorded below when it ends.
+
 What failed or went unchecked
 -----------------------------
 
+* The single ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the ECO and
+  signs off both, has not run. eco-5 ran from release 1.0's database in the development build tree,
+  with the round's scripts of commit 6171411 (the committed scripts differ only in dropping the bin
+  spreading that eco-5 did not use, and in comments); that a clean rerun gives the same layout at
+  the same thread counts is expected, as for release 1.0's flow, but has not been shown.
 * eco-3a, eco-3b and eco-4 were stopped or superseded, as above. No setting was swept: each change
   answers a path, a congestion figure or a crash that the previous run showed.
 * The round's own failure cases are the ones it stops on (an open net after the sweep, a chain that

@@ -26,7 +26,7 @@ the sums of the hand-off set. RTL freeze was declared at a207630, and the outlin
 every good SETUP to the hub's endpoint 0, as an ECO on release 1.0's routed database
 (specification, Hub controller link in release 1.1). Run eco-5 ([runs/eco_2.rst](runs/eco_2.rst))
 is its layout: 2,192 cells added, 495 removed, none resized and no release 1.0 cell moved, routed
-with 0 violations. On it the ECO's sign-off configuration gave ECO_VERDICT, and every one of our
+with 0 violations. On it the ECO's sign-off configuration gave SIGNOFF PASS with --record (31 checks; the run with the release bars is recorded in runs/eco_2.rst), and every one of our
 scripts and its fault case passed (`make eco-checks`). The single `make signoff` from a clean
 checkout that rebuilds release 1.0 and applies the ECO has not run, so release 1.1 is not released.
 
