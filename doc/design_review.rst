@@ -277,7 +277,7 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
      - The README's command table follows the Makefile: `make signoff` runs `--release` alone and
        `make record` records in runs of its own. `make signoff` now covers release 1.0 and
        release 1.1 in one run.
-     - The release run of release 1.1 (runs/README)
+     - The release run of release 1.1 (runs/README), not yet run from a clean checkout
    * - D2
      - The worst func setup path (+0.124 ns) is a receive input into its EB through four delay
        cells, which are there for hold because the receive trees reach the EB flops 1.4 to 1.7 ns

@@ -1,13 +1,15 @@
 Release notes
 =============
 
-Release 1.1 (layout signed off in the build tree, not yet released)
--------------------------------------------------------------------
+Release 1.1 (layout built, not yet released)
+--------------------------------------------
 
 Release 1.1 accepts every good SETUP to endpoint 0 (Specification, Hub controller link in release
 1.1) and is built as an ECO on release 1.0's routed database, so that release 1.0's sources and
 scripts stay as they are and ``make`` still rebuilds release 1.0. Its layout is run eco-5
-(runs/eco_2.rst): sign-off with --record gave SIGNOFF PASS (31 checks), and the run with the release bars is recorded in runs/eco_2.rst. It is not released, because the single ``make signoff``
+(runs/eco_2.rst): sign-off with --record gave SIGNOFF PASS (31 checks), and with the release bars SIGNOFF FAIL in faults
+alone (one fault entry of ours read the extracted SPEF, which does not follow the cell it moves; corrected,
+the release run not repeated). It is not released, because the single ``make signoff``
 of both releases from a clean checkout has not run.
 
 What is done
@@ -39,7 +41,7 @@ What is done
 What is open
 ~~~~~~~~~~~~
 
-* One uninterrupted ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the
+* A release-bar sign-off run with the corrected fault entry, and one uninterrupted ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the
   ECO and signs off both, has not run. The release 1.1 figures come from the build tree in which
   the ECO round was developed, whose release 1.0 layout is the one that run release-1.0-rerun
   signed off (rebuilt from release 1.0's sources in a clean clone).

@@ -277,3 +277,14 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,269 placed, 868,472 um2
+   * - release-1.1-signoff
+     - 80c3445 on eco-5's layout
+     - Release 1.1's configuration with the release bars: SIGNOFF FAIL, 32 checks passed, failed:
+       faults (eco_gray_bus_stage_moved not caught, its command read the extracted SPEF; the entry
+       is corrected since, not rerun)
+     - +0.068 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,269 placed, 868,472 um2

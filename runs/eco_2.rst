@@ -152,7 +152,14 @@ ns, equal in both to the printed nanosecond.
 Sign-off with the ECO configuration ran twice on this layout in the build tree: once with
 ``--record`` (run eco-record: SIGNOFF PASS, 31 checks, levels, faults and record not applicable),
 which wrote the configuration's figures to runs/signoff.csv, and once with the release bars (run
-release-1.1-signoff), whose verdict is recorded below when it ends.
+release-1.1-signoff, 63 minutes): SIGNOFF FAIL, 32 checks passed, failed: faults (8 of 9), levels
+not applicable. The fault that was not caught is eco_gray_bus_stage_moved: its command ran the Gray
+bus report at stage 7_final, which reads the extracted SPEF, and the SPEF does not follow the cell
+that the fault moves, so the report passed. The entry now reads the planted database with the
+placer's estimate (stage 4_place), as the fault case itself does; by hand, that command gives GRAY
+BUS PASS on the layout and FAIL u_rx_dn2 on the planted database. The release run has not been
+repeated with the corrected entry, so release 1.1 has no SIGNOFF PASS with the release bars yet.
+Every other check passed, frozen, goals and record included.
 
 What failed or went unchecked
 -----------------------------

@@ -887,7 +887,10 @@ built = "build/eco/views/hub_repeater_tt_pins.csv"
 [[fault]]
 name = "eco_gray_bus_stage_moved"
 build = "make gray-bus-fault BUILD=build/eco GRAY_DB=build/eco/pnr/7_final.odb && cp build/eco/checks/gray_bus_fault/pnr/4_place.odb build/eco/pnr/7_final.odb"
-command = "make gray-bus BUILD=build/eco GRAY_STAGE=7_final"
+# The planted database is read with the placer's estimate (stage 4_place), as the fault case itself reads it: at
+# 7_final the report reads the extracted SPEF, which does not follow the moved cell, and release-1.1-signoff's
+# run of this entry passed where it had to fail.
+command = "make gray-bus BUILD=build/eco GRAY_STAGE=4_place GRAY_DB=build/eco/pnr/7_final.odb"
 says = "FAIL u_rx_dn2"
 release = true
 needs = ["build/eco/pnr/7_final.odb", "build/eco/pnr/7_final*.spef"]

@@ -22,11 +22,14 @@ our fault cases too) gave SIGNOFF PASS with nothing pending. The hand-off views 
 handoff/, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what is open and
 the sums of the hand-off set. RTL freeze was declared at a207630, and the outline was fixed from it.
 
-**Release 1.1: layout built and signed off in the build tree, not released.** Release 1.1 accepts
+**Release 1.1: layout built, not released.** Release 1.1 accepts
 every good SETUP to the hub's endpoint 0, as an ECO on release 1.0's routed database
 (specification, Hub controller link in release 1.1). Run eco-5 ([runs/eco_2.rst](runs/eco_2.rst))
 is its layout: 2,192 cells added, 495 removed, none resized and no release 1.0 cell moved, routed
-with 0 violations. On it the ECO's sign-off configuration gave SIGNOFF PASS with --record (31 checks; the run with the release bars is recorded in runs/eco_2.rst), and every one of our
+with 0 violations. On it the ECO's sign-off configuration gave SIGNOFF PASS with --record (31 checks). With the
+release bars it gave SIGNOFF FAIL only in faults: one fault entry of ours (eco_gray_bus_stage_moved)
+read the extracted SPEF, which does not follow the moved cell; the entry is corrected and shown by
+hand to pass and fail as it must, and the release run has not been repeated. Every one of our
 scripts and its fault case passed (`make eco-checks`). The single `make signoff` from a clean
 checkout that rebuilds release 1.0 and applies the ECO has not run, so release 1.1 is not released.
 
@@ -103,7 +106,7 @@ run, with release 1.0's five survivors); equiv proves the ECO netlist against th
 patched RTL, and the RTL comparison passes.
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, with release 1.1's source checks running beside release 1.0's.
+that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, and 22 minutes at de87581, with release 1.1's source checks running beside release 1.0's.
 
 ## Documents
 
