@@ -137,7 +137,7 @@ ci:
 	$(MAKE) --no-print-directory -k ci-eco-sources > $(BUILD)/ci/eco_sources.out 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory -k ci-release-1.0 || status=1; \
 	wait $$eco || status=1; \
-	echo "== release 1.1 source checks"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) |did not pass' $(BUILD)/ci/eco_sources.out || true; \
+	echo "== release 1.1 source checks"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) |did not pass|^FROZEN EXCEPT' $(BUILD)/ci/eco_sources.out || true; \
 	tail -1 $(BUILD)/ci/signoff_eco_sources.log 2> /dev/null | grep -q '^SIGNOFF PARTIAL ' || status=1; \
 	exit $$status
 
@@ -153,7 +153,7 @@ ci-sources:
 
 # The same source checks of release 1.1, on the patched copy of the RTL and bench
 ci-eco-sources: THREADS := 6
-ci-eco-sources: eco-sources
+ci-eco-sources: eco-sources eco-frozen-cases
 	@mkdir -p $(BUILD)/ci
 	$(call signoff-run,$(BUILD)/ci/signoff_eco_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(ECO_CONFIG))
 

@@ -19,7 +19,7 @@ ECO_MAKE = DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory BUILD=$(ECO_
   GATESIM_DESIGN=eco/design.json GRAY_STAGE=7_final GRAY_DB=$(ECO_PNR)/7_final.odb
 eco_old = $(foreach file,$(1),-o $(ECO_PNR)/$(file))
 
-.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-frozen eco-picture eco-checks eco-flow-timing eco-signoff
+.PHONY: eco-sources eco-synth eco-finish eco-gds eco-views eco-handoff eco-frozen eco-frozen-cases eco-picture eco-checks eco-flow-timing eco-signoff
 
 # Patched sources
 eco-sources: $(ECO_SRC)/patched.txt
@@ -66,6 +66,10 @@ eco-handoff: eco-views
 # committed with them. eco-signoff fails when they differ from the build's report.
 eco-frozen: $(ECO_PNR)/6_eco.odb
 	$(PYTHON_EXE) eco/frozen_except.py --cells $(ECO_DIR)/reports/6_eco_cells.txt --config $(ECO_CONFIG)
+
+# The generator's check on a cell report written back from the configuration, and its fault cases (no layout needed)
+eco-frozen-cases:
+	$(PYTHON_EXE) eco/frozen_except_cases.py --config $(ECO_CONFIG)
 
 # Picture of the ECO's final layout, cells only, with the ECO's cells and the new registers highlighted
 # (doc/images/release_1_1.png is a copy). The GUI runs under xvfb-run, as for make picture.

@@ -175,4 +175,7 @@ What failed or went unchecked
   the stitching trace cannot follow, resized cells that still overlap after three repairs, an
   antenna report without a violating pin); none of them is kept as a test case.
 * eco/frozen_except.py was seen to fail on a cell report with an extra removed cell (the
-  configuration differs) and on a line it does not understand; neither is kept as a test case.
+  configuration differs) and on a line it does not understand. Those and three more cases are now
+  kept in ``make eco-frozen-cases`` (in CI), on a cell report written back from the configuration;
+  the case script was itself seen to fail with the comparison disabled in a copy of the generator
+  (two cases wrong) and with diodes listed (one case wrong).

@@ -130,7 +130,7 @@ package `xvfb`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the flow through global placement, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check and latency report, each with its fault case |
+| `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the fault cases of release 1.1's frozen exception generator (`make eco-frozen-cases`), the flow through global placement, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check and latency report, each with its fault case |
 | `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS and the hand-off views. Then, side by side: our own scripts and their fault cases on release 1.0's layout and `signoff run signoff/hub_repeater_tt.toml --release`; and release 1.1's ECO on release 1.0's database, its views, our scripts on its layout and `signoff run signoff/hub_repeater_tt_eco.toml --release`. Logs in build/signoff/release_1_0.log and release_1_1.log; the target fails unless both verdicts are SIGNOFF PASS and every script passed |
 | `make record` | Writes runs/signoff.csv from both layouts with `signoff run --record`, each in a run of its own (sign-off refuses `--record` in a release run) |
 | `make` | Release 1.0: synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
@@ -140,7 +140,7 @@ package `xvfb`).
 | `make eco-sources`, `make eco-synth` | Release 1.1: copy rtl/, tb/ and model/ to build/eco/src and apply eco/hub_link.patch and eco/bench.patch; synthesize the copy with release 1.0's settings |
 | `make eco-patch`, `make eco-round` | Release 1.1: the netlist patch (changed fan-in cones found against release 1.0's netlist) and the scripted ECO round on release 1.0's 7_final.odb, to build/eco/pnr/6_eco.odb, in three sessions: edits, placement, repair and detailed route; extraction; repair on the extraction, routing again and antenna diodes |
 | `make eco-finish eco-gds eco-views` | Release 1.1: fill, final database, SPEF for each corner, GDS and views, by release 1.0's own finish stage |
-| `make eco-frozen`, `make eco-picture` | Release 1.1: write the frozen check's exceptions into signoff/hub_repeater_tt_eco.toml from the round's cell report (eco-signoff fails if they differ); draw the ECO layout with its cells highlighted |
+| `make eco-frozen`, `make eco-frozen-cases`, `make eco-picture` | Release 1.1: write the frozen check's exceptions into signoff/hub_repeater_tt_eco.toml from the round's cell report (eco-signoff fails if they differ); the generator's check on a report written back from the configuration and its five fault cases (a removed cell more, a register fewer, a line not understood, counts that do not match, no end marker), which need no layout; draw the ECO layout with its cells highlighted |
 | `make eco-checks`, `make eco-flow-timing`, `make eco-signoff` | Release 1.1: our own scripts and their fault cases on the ECO's layout, the flow's slack beside sign-off's, and the ECO's sign-off with the release bars |
 | `make gray-bus`, `make four-state`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report`, `make cell-classes`, `make check-views`, `make scan-enable-report` | Our own scripts (each has a `-fault` target that must fail on a bad input) |
 | `make flow-timing` | The flow's worst slack beside sign-off's on the routed databases before and after the ECO |
