@@ -288,3 +288,13 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,269 placed, 868,472 um2
+   * - release-1.1-signoff-2
+     - fbc29b2 on eco-5's layout
+     - Release 1.1's configuration with the release bars and the corrected fault entry (make
+       eco-signoff): SIGNOFF PASS, 33 checks, faults 9 of 9, levels not applicable
+     - +0.068 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,269 placed, 868,472 um2

@@ -157,9 +157,15 @@ not applicable. The fault that was not caught is eco_gray_bus_stage_moved: its c
 bus report at stage 7_final, which reads the extracted SPEF, and the SPEF does not follow the cell
 that the fault moves, so the report passed. The entry now reads the planted database with the
 placer's estimate (stage 4_place), as the fault case itself does; by hand, that command gives GRAY
-BUS PASS on the layout and FAIL u_rx_dn2 on the planted database. The release run has not been
-repeated with the corrected entry, so release 1.1 has no SIGNOFF PASS with the release bars yet.
-Every other check passed, frozen, goals and record included.
+BUS PASS on the layout and FAIL u_rx_dn2 on the planted database. Every other check passed, frozen,
+goals and record included.
+
+With the corrected entry, ``make eco-signoff`` ran again on the same build tree (run
+release-1.1-signoff-2, commit fbc29b2, 63 minutes at -j 8 beside a clean release build): the
+generated exception list matched the cell report, and sign-off gave SIGNOFF PASS, 33 checks passed,
+levels not applicable. faults passed 9 of 9; in eco_gray_bus_stage_moved the clean command gave GRAY
+BUS PASS and the planted database GRAY BUS FAIL on u_rx_dn2. rebuilt passed 11 of 11 against
+handoff/release_1_1, and record 23 of 23 against runs/signoff.csv.
 
 What failed or went unchecked
 -----------------------------
