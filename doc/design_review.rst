@@ -277,7 +277,8 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
      - The README's command table follows the Makefile: `make signoff` runs `--release` alone and
        `make record` records in runs of its own. `make signoff` now covers release 1.0 and
        release 1.1 in one run.
-     - The release run of release 1.1 (runs/README), not yet run from a clean checkout
+     - Run release-4: one uninterrupted `make signoff` in a clean checkout of fbc29b2, SIGNOFF PASS
+       for both configurations, every script passing, 3 h 14 min
    * - D2
      - The worst func setup path (+0.124 ns) is a receive input into its EB through four delay
        cells, which are there for hold because the receive trees reach the EB flops 1.4 to 1.7 ns

@@ -1,16 +1,21 @@
 Release notes
 =============
 
-Release 1.1 (layout built, not yet released)
---------------------------------------------
+Release 1.1
+-----------
 
-Release 1.1 accepts every good SETUP to endpoint 0 (Specification, Hub controller link in release
-1.1) and is built as an ECO on release 1.0's routed database, so that release 1.0's sources and
-scripts stay as they are and ``make`` still rebuilds release 1.0. Its layout is run eco-5
-(runs/eco_2.rst): sign-off with --record gave SIGNOFF PASS (31 checks), and with the release bars SIGNOFF FAIL in faults
-alone (one fault entry of ours read the extracted SPEF, which does not follow the cell it moves; corrected,
-the release run not repeated). It is not released, because the single ``make signoff``
-of both releases from a clean checkout has not run.
+Release 1.1 of hub_repeater_tt is commit fbc29b2. It accepts every good SETUP to endpoint 0
+(Specification, Hub controller link in release 1.1) and is built as an ECO on release 1.0's routed
+database, so that release 1.0's sources and scripts stay as they are and ``make`` still rebuilds
+release 1.0. ``make signoff`` ran once, uninterrupted, in a clean checkout of fbc29b2 (run
+release-4, runs/release_4.rst, 3 h 14 min): it rebuilt release 1.0, ran its scripts and its
+sign-off, applied the ECO to the rebuilt database, ran our scripts on the ECO's layout and signed
+it off. Both configurations gave SIGNOFF PASS with the release bars (release 1.0: 32 checks,
+faults 10 of 10; release 1.1: 33 checks, faults 9 of 9, frozen and goals included), with nothing
+pending, and every one of our scripts and its fault case passed on both layouts. The ECO round
+repeated the development run eco-5 (runs/eco_2.rst) byte for byte in its reports and text views,
+and with the same GDS layout. Later commits add the frozen exception generator's fault cases to CI
+and change documents and run records, nothing that the build reads.
 
 What is done
 ~~~~~~~~~~~~
@@ -41,10 +46,6 @@ What is done
 What is open
 ~~~~~~~~~~~~
 
-* A release-bar sign-off run with the corrected fault entry, and one uninterrupted ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the
-  ECO and signs off both, has not run. The release 1.1 figures come from the build tree in which
-  the ECO round was developed, whose release 1.0 layout is the one that run release-1.0-rerun
-  signed off (rebuilt from release 1.0's sources in a clean clone).
 * Scan chain 0 holds the 212 new registers (1,019 flops against 807 on the others), so a load
   takes 1,019 shift cycles; the chains were not rebalanced, since that would rewire release 1.0's
   chains.
@@ -58,12 +59,14 @@ The hand-off set of release 1.1
 ``make eco-views`` writes the set into build/eco/views, and ``make eco-handoff`` copies the small
 text views into handoff/release_1_1. The LEF, the func SDC and the pin map are byte for byte
 release 1.0's; the shift SDC differs in the reference pins of the port budgets, which follow the
-clock tree's mean arrival. The sums are from the manifest of run eco-5.
+clock tree's mean arrival. The sums are from the manifest of run release-4; the GDS and
+SPEF files carry the time of their writing, so another build gives other sums for them (eco-5's
+differed in those four files alone).
 
 .. code-block:: text
 
    file                                   bytes  SHA-256
-   hub_repeater_tt.gds               59,819,364  971cd0aea9c79203373692163d66370feed1ffbdffe4e6fb8a8938f08a395e46
+   hub_repeater_tt.gds               59,819,364  ab7eff60d43979121b5e6b7f1366c88f703b80d4b615ac6a988240d5bad8ac1f
    hub_repeater_tt.v                  6,033,815  0f5aea5c1a790930eff579435b74e74e2976127cb40bbb02ed0cc9e68a2d44f0
    hub_repeater_tt_physical.v        12,797,979  80cbb5e126fd56687b48a481aca9c08f8148e93058541b13a4656dd629d2a1d1
    hub_repeater_tt.lef                   41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
@@ -77,9 +80,9 @@ clock tree's mean arrival. The sums are from the manifest of run eco-5.
    hub_repeater_tt_shift.sdc             91,430  93de635c942f3b76f1a1d686bdc05db3ca09152281fc8550e37a2e4a88b6762b
    hub_repeater_tt_scan.def             487,976  ec1ba80ccb0683f1f0bb4c52f8cb21d106920fb1b1b10ad005199a8239ce8be4
    hub_repeater_tt_pins.csv              12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
-   hub_repeater_tt_slow.spef         52,221,922  b03bc326b57442ceb48e1045fd59069fe8814dc4baf3c46e092ef0e62abaa9c5
-   hub_repeater_tt_typ.spef          52,221,921  b7f3385009ce0a20050f347497bc682afa0754ec049ea62e912aaeb51e9416dd
-   hub_repeater_tt_fast.spef         52,221,922  9b4b91d6f13fc98cde9a756a870a46530eedbcc192220fac2f3eb7b683168444
+   hub_repeater_tt_slow.spef         52,221,922  baf22f530dacb8f87065de0eeb7e4b86c8e368a24a648de4e90fa13c50755da7
+   hub_repeater_tt_typ.spef          52,221,921  13840c53cbdc627fad3fed6083a4b99c6c4954f794b0836c0fe13f4683b1bed6
+   hub_repeater_tt_fast.spef         52,221,922  cfca21469e9570601673ec2220928e70bede6ceb2435a480421a1ba441f27cf2
 
 Release 1.0
 -----------
@@ -90,8 +93,12 @@ fault cases, all passing. Its sign-off step had asked for ``--release`` and ``--
 which the sign-off command refuses. e97824b keeps recording in a run of its own (``make record``)
 and changes nothing that the build reads, so the same checkout, pulled to e97824b, ran
 ``signoff run signoff/hub_repeater_tt.toml --release`` on the same build. The verdict was SIGNOFF
-PASS with nothing pending (signoff/pending is empty). Later commits change only documents and run
-records.
+PASS with nothing pending (signoff/pending is empty). The commits after it up to release 1.1's work
+changed only documents and run records. Release 1.1's commits keep release 1.0's sources and flow
+and add the scan-enable report and its fault case to release 1.0's checks: run release-1.0-rerun,
+and then run release-4 in a clean checkout of fbc29b2, rebuilt release 1.0 and signed it off again
+with the release bars (SIGNOFF PASS, 32 checks, faults 10 of 10), with the same text views and
+figures.
 
 What is closed
 ~~~~~~~~~~~~~~

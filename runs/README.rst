@@ -298,3 +298,14 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,269 placed, 868,472 um2
+   * - `release-4 <release_4.rst>`_
+     - fbc29b2, clean checkout
+     - ``make signoff``, one run of 3 h 14 min: release 1.0 rebuilt and release 1.1's ECO applied to
+       it, our scripts on both layouts, SIGNOFF PASS for both (32 and 33 checks); the ECO round
+       repeated eco-5 byte for byte
+     - +0.124 and +0.068 (func), +3.132 (shift)
+     - 0
+     - +0.106 slow, +0.032 fast
+     - 0
+     - 0 (deck), 0 (router)
+     - 41,565 and 43,269 placed

@@ -170,11 +170,11 @@ handoff/release_1_1, and record 23 of 23 against runs/signoff.csv.
 What failed or went unchecked
 -----------------------------
 
-* The single ``make signoff`` from a clean checkout, which rebuilds release 1.0, applies the ECO and
-  signs off both, has not run. eco-5 ran from release 1.0's database in the development build tree,
-  with the round's scripts of commit 6171411 (the committed scripts differ only in dropping the bin
-  spreading that eco-5 did not use, and in comments); that a clean rerun gives the same layout at
-  the same thread counts is expected, as for release 1.0's flow, but has not been shown.
+* eco-5 ran from release 1.0's database in the development build tree, with the round's scripts of
+  commit 6171411 (the committed scripts differ only in dropping the bin spreading that eco-5 did not
+  use, and in comments). Run release-4 (runs/release_4.rst), ``make signoff`` in a clean checkout
+  of fbc29b2, rebuilt release 1.0 and ran the committed round on it: its 62 reports and the text
+  views are byte for byte eco-5's, and its GDS has the same layout.
 * eco-3a, eco-3b and eco-4 were stopped or superseded, as above. No setting was swept: each change
   answers a path, a congestion figure or a crash that the previous run showed.
 * The round's own failure cases are the ones it stops on (an open net after the sweep, a chain that

@@ -14,24 +14,24 @@ Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south ed
 standard cells between them. The upstream PHY and hub controller ports are on the west edge, the
 three downstream ports on the east edge, and APB and test on the south edge.
 
-**Status: Release 1.0, at e97824b.** `make signoff` in a clean checkout of 20a26eb (run
-release-3) rebuilt the design to GDS and the hand-off views and ran every one of our own scripts and
-its fault case, all passing. e97824b changes only the Makefile's sign-off recipe and the record, and
-in the same checkout, pulled to e97824b, the sign-off command with the release bars (which planted
-our fault cases too) gave SIGNOFF PASS with nothing pending. The hand-off views are committed under
-handoff/, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what is open and
-the sums of the hand-off set. RTL freeze was declared at a207630, and the outline was fixed from it.
+**Status: Release 1.1, at fbc29b2; Release 1.0, at e97824b.** `make signoff` ran once,
+uninterrupted, in a clean checkout of fbc29b2 (run release-4, [runs/release_4.rst](runs/release_4.rst)):
+it rebuilt release 1.0 to GDS and the hand-off views, applied release 1.1's ECO to the rebuilt
+routed database, ran every one of our scripts and its fault case on both layouts, all passing, and
+gave SIGNOFF PASS with the release bars for both configurations (release 1.0: 32 checks; release
+1.1: 33 checks), in 3 h 14 min (146 minutes of it after release 1.0's layout) on a shared 15-core
+machine. The ECO round repeated the development run eco-5 byte for byte in every report and text
+view. Later commits add the frozen exception generator's fault cases to CI and change documents and
+run records; nothing that `make signoff` reads. Release 1.0 alone was first released at e97824b
+(run release-3). The hand-off views are committed under handoff/ (release 1.0) and
+handoff/release_1_1, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what
+is open and the sums of both hand-off sets. RTL freeze was declared at a207630, and the outline was
+fixed from it.
 
-**Release 1.1: layout built, not released.** Release 1.1 accepts
-every good SETUP to the hub's endpoint 0, as an ECO on release 1.0's routed database
-(specification, Hub controller link in release 1.1). Run eco-5 ([runs/eco_2.rst](runs/eco_2.rst))
-is its layout: 2,192 cells added, 495 removed, none resized and no release 1.0 cell moved, routed
-with 0 violations. On it the ECO's sign-off configuration gave SIGNOFF PASS with --record (31 checks). With the
-release bars it gave SIGNOFF FAIL only in faults: one fault entry of ours (eco_gray_bus_stage_moved)
-read the extracted SPEF, which does not follow the moved cell; the entry is corrected and shown by
-hand to pass and fail as it must, and the release run has not been repeated. Every one of our
-scripts and its fault case passed (`make eco-checks`). The single `make signoff` from a clean
-checkout that rebuilds release 1.0 and applies the ECO has not run, so release 1.1 is not released.
+Release 1.1 accepts every good SETUP to the hub's endpoint 0 (specification, Hub controller link in
+release 1.1), as an ECO on release 1.0's routed database: 2,192 cells added, 495 removed, none
+resized and no release 1.0 cell moved, routed with 0 violations (run eco-5,
+[runs/eco_2.rst](runs/eco_2.rst), repeated by release-4).
 
 ![Release 1.1 layout](doc/images/release_1_1.png)
 
@@ -48,7 +48,7 @@ the specification lists.
 
 ### Release 1.0
 
-Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed and extracted layout.
+Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed and extracted layout; run release-4 rebuilt release 1.0 with text views byte for byte those in handoff/ (sign-off's rebuilt check) and gave the same setup, hold, clock, power, scan and view figures.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
@@ -78,9 +78,10 @@ with sign-off's within 1 ps in both modes (run closure-2).
 
 ### Release 1.1
 
-Figures are from run eco-5, the release 1.1 layout, on the routed and extracted layout: sign-off's
-from its record run on it (signoff run --record, SIGNOFF PASS, 31 checks), our scripts' from
-`make eco-checks`. The limits are release 1.0's; release 1.0's figure is in brackets.
+Figures are from run release-4 (a clean checkout of fbc29b2, `make signoff`), on the routed and
+extracted layout, and equal those of run eco-5 that release-4 repeated; sign-off's with the release
+bars (SIGNOFF PASS, 33 checks), our scripts' from `make eco-checks` in the same run. The limits are
+release 1.0's; release 1.0's figure is in brackets.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
@@ -106,7 +107,7 @@ run, with release 1.0's five survivors); equiv proves the ECO netlist against th
 patched RTL, and the RTL comparison passes.
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, and 22 minutes at de87581, with release 1.1's source checks running beside release 1.0's.
+that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, and 22 minutes at de87581 and at 6edb97b (the latter with the frozen exception cases), with release 1.1's source checks running beside release 1.0's.
 
 ## Documents
 
