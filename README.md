@@ -116,7 +116,7 @@ that `signoff run --record` wrote on the closure-2 layout, which release-3 compa
 - [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol and of release 1.1's SETUP slots.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.0, what is closed and open, and the hand-off set; release 1.1's state.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0, what is closed and open in each, and their hand-off sets.
 
 ## Tools
 
