@@ -132,7 +132,7 @@ package `xvfb`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the fault cases of release 1.1's frozen exception generator (`make eco-frozen-cases`), the flow through global placement, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check and latency report, each with its fault case |
-| `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS and the hand-off views. Then, side by side: our own scripts and their fault cases on release 1.0's layout and `signoff run signoff/hub_repeater_tt.toml --release`; and release 1.1's ECO on release 1.0's database, its views, our scripts on its layout and `signoff run signoff/hub_repeater_tt_eco.toml --release`. Logs in build/signoff/release_1_0.log and release_1_1.log; the target fails unless both verdicts are SIGNOFF PASS and every script passed. It took 3 h 14 min from a clean checkout in run release-4 (46 minutes to release 1.0's views, then the two halves side by side) |
+| `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS and the hand-off views. Then, side by side: our own scripts and their fault cases on release 1.0's layout and `signoff run signoff/hub_repeater_tt.toml --release`; and release 1.1's ECO on release 1.0's database, its views, our scripts on its layout and `signoff run signoff/hub_repeater_tt_eco.toml --release`. Logs in build/signoff/release_1_0.log and release_1_1.log; the target fails unless both verdicts are SIGNOFF PASS and every script passed. It took 3 h 14 min from a clean checkout in run release-4 (47 minutes to release 1.0's views, then the two halves side by side) |
 | `make record` | Writes runs/signoff.csv from both layouts with `signoff run --record`, each in a run of its own (sign-off refuses `--record` in a release run) |
 | `make` | Release 1.0: synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
 | `make handoff`, `make eco-handoff` | Copy the small text views of release 1.0 into handoff/ and those of release 1.1 into handoff/release_1_1/, which sign-off compares with each new build |
