@@ -178,13 +178,22 @@ package hub_reference;
     bit expect_data;
 
     // Hub controller link. The OUT toggle is unknown from reset to the first SETUP.
+    // out_frames holds the frames for hc_out in the order that the controller must take
+    // them, and out_head_shown is set once the first of them has begun on hc_out. out_full
+    // is buffer 0, which holds OUT frames only, since SETUPs have slots of their own.
     bit out_full;
     bit out_toggle_known;
     bit [3:0] out_data_pid;
     byte_queue out_frames[$];
+    bit out_head_shown;
     bit in_full;
     byte_queue in_frame;
     bit in_sent;
+
+    // A frame arriving on hc_in, and whether it belongs to an aborted transfer
+    bit in_arriving;
+    bit [3:0] in_arriving_endp;
+    bit in_arriving_stale;
 
     // Translators and the shared bulk buffers
     tt_model tts[PORTS];
@@ -225,9 +234,13 @@ package hub_reference;
       out_toggle_known = 0;
       out_data_pid = PID_DATA0;
       out_frames.delete();
+      out_head_shown = 0;
       in_full = 0;
       in_sent = 0;
       in_frame.delete();
+      in_arriving = 0;
+      in_arriving_endp = 0;
+      in_arriving_stale = 0;
       for (int n = 1; n < PORTS; n++) begin
         tts[n].entries.delete();
         tts[n].fs_queue.delete();
@@ -473,6 +486,8 @@ package hub_reference;
     // Hub controller link, host to hub
     function hub_response hub_out_data(usb_packet token_packet, usb_packet data);
       byte_queue frame;
+      if (token_packet.pid == PID_SETUP)
+        return hub_setup(token_packet, data);
       if (!data.crc_ok() || data.payload_length() > 64)
         return null;
 
@@ -484,10 +499,7 @@ package hub_reference;
         return response_of("hub OUT data while its buffer is full", PID_NAK);
       out_full = 1;
       out_toggle_known = 1;
-      if (token_packet.pid == PID_SETUP)
-        out_data_pid = PID_DATA1;
-      else
-        out_data_pid = data.pid == PID_DATA0 ? PID_DATA1 : PID_DATA0;
+      out_data_pid = data.pid == PID_DATA0 ? PID_DATA1 : PID_DATA0;
       frame.push_back({token_packet.pid, token_packet.endp()});
       foreach (data.bytes[i])
         if (i > 0 && i < data.bytes.size() - 2)
@@ -496,12 +508,75 @@ package hub_reference;
       return response_of("hub OUT data", PID_ACK);
     endfunction
 
-    function void out_frame_taken();
-      out_full = 0;
+    function bit is_setup_frame(byte_queue frame);
+      return frame.size() != 0 && frame[0][7:4] == PID_SETUP;
     endfunction
 
-    // Hub controller link, hub to host
+    // A SETUP is outstanding until the controller has taken its last byte
+    function bit setup_outstanding();
+      foreach (out_frames[i])
+        if (is_setup_frame(out_frames[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    // Every good SETUP to endpoint 0 is taken, whatever the buffers hold. It supersedes a
+    // SETUP not yet shown, together with the OUT frame accepted after that one, and aborts
+    // an endpoint 0 response on the IN side.
+    function hub_response hub_setup(usb_packet token_packet, usb_packet data);
+      byte_queue frame;
+      int superseded = -1;
+      if (token_packet.endp() != 0 || data.pid != PID_DATA0 || !data.crc_ok() || data.payload_length() != 8)
+        return null;
+
+      foreach (out_frames[i])
+        if (superseded < 0 && is_setup_frame(out_frames[i]) && (i > 0 || !out_head_shown))
+          superseded = i;
+      while (superseded >= 0 && out_frames.size() > superseded) begin
+        if (!is_setup_frame(out_frames[out_frames.size()-1]))
+          out_full = 0;
+        void'(out_frames.pop_back());
+      end
+
+      if (in_full && in_frame.size() != 0 && in_frame[0][3:0] == 4'd0) begin
+        in_full = 0;
+        in_sent = 0;
+        in_frame.delete();
+      end
+      if (in_arriving && in_arriving_endp == 4'd0)
+        in_arriving_stale = 1;
+
+      out_toggle_known = 1;
+      out_data_pid = PID_DATA1;
+      frame.push_back({PID_SETUP, 4'd0});
+      foreach (data.bytes[i])
+        if (i > 0 && i < data.bytes.size() - 2)
+          frame.push_back(data.bytes[i]);
+      out_frames.push_back(frame);
+      return response_of("SETUP to the hub", PID_ACK);
+    endfunction
+
+    function void out_frame_taken(byte_queue frame);
+      if (!is_setup_frame(frame))
+        out_full = 0;
+      out_head_shown = 0;
+    endfunction
+
+    // Hub controller link, hub to host. The controller gives the first byte of a frame, and
+    // the bench tells the model once the frame is stored whole.
+    function void in_frame_begun(byte_queue frame);
+      in_arriving = 1;
+      in_arriving_endp = frame[0][3:0];
+      in_arriving_stale = in_arriving_endp == 4'd0 && setup_outstanding();
+    endfunction
+
+    // An endpoint 0 frame begun before the latest SETUP was taken is dropped, and buffer 1 stays free
     function void in_frame_stored(byte_queue frame);
+      in_arriving = 0;
+      if (in_arriving_stale) begin
+        in_arriving_stale = 0;
+        return;
+      end
       in_frame = frame;
       in_full = 1;
       in_sent = 0;
@@ -510,6 +585,8 @@ package hub_reference;
     function hub_response hub_in(bit [3:0] endp);
       bit [3:0] pid;
       byte_queue payload;
+      if (endp == 4'd0 && setup_outstanding())
+        return response_of("IN to endpoint 0 of the hub while a SETUP is outstanding", PID_NAK);
       if (!in_full || in_frame.size() == 0 || in_frame[0][3:0] != endp)
         return response_of("IN to the hub with nothing stored", PID_NAK);
       pid = in_frame[0][7:4];

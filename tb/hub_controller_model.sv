@@ -25,6 +25,12 @@ module hub_controller_model (
   int valid_waited = 0;
   int wait_wanted = 0;
 
+  // Bytes that the controller may still take on hc_out, or -1 for no limit
+  int take_limit = -1;
+
+  // A frame has begun on hc_out and is not yet taken whole
+  bit head_shown = 0;
+
   // hc_out as last seen, for the hold rule of the sender
   bit seen_valid = 0;
   bit seen_taken = 0;
@@ -42,6 +48,14 @@ module hub_controller_model (
   int stall_left = 0;
   int stall_length = 0;
   bit in_beat = 0;
+
+  // Frames whose first byte moves at the coming edge, for the bench
+  byte_queue in_begun[$];
+
+  // With in_align at 0 or 1, the next hc_in frame waits for the last byte of the frame on
+  // hc_out, and its first byte moves on the edge that takes that byte or one edge earlier
+  int in_align = -1;
+  bit align_take = 0;
 
   initial begin
     hc_out_ready = 1'b0;
@@ -62,9 +76,13 @@ module hub_controller_model (
       return;
     end
 
-    // A byte offered and not taken stays on hc_out unchanged, unless a core reset clears it
-    if (reset_n !== 1'b1)
+    // A byte offered and not taken stays on hc_out unchanged, unless a core reset clears it.
+    // The reset also ends the frame that the controller was taking.
+    if (reset_n !== 1'b1) begin
       seen_valid = 0;
+      head_shown = 0;
+      out_bytes.delete();
+    end
     if (seen_valid && !seen_taken) begin
       if (hc_out_valid !== 1'b1)
         errors.push_back("hc_out_valid fell before its byte was taken");
@@ -73,7 +91,19 @@ module hub_controller_model (
                                    seen_data, seen_last, hc_out_data, hc_out_last));
     end
 
-    if (ready_low_cycles > 0) begin
+    if (align_take) begin
+      hc_out_ready = 1'b1;
+      align_take = 0;
+    end else if (in_align >= 0 && in_index < 0 && in_pending.size() != 0 && hc_out_valid === 1'b1 &&
+                 hc_out_last === 1'b1) begin
+      hc_out_ready = in_align == 0;
+      align_take = in_align == 1;
+      in_align = -1;
+    end else if (take_limit >= 0) begin
+      hc_out_ready = take_limit > 0;
+      if (hc_out_ready && hc_out_valid === 1'b1)
+        take_limit--;
+    end else if (ready_low_cycles > 0) begin
       hc_out_ready = 1'b0;
       ready_low_cycles--;
     end else if (ready_after_valid) begin
@@ -98,7 +128,7 @@ module hub_controller_model (
         in_index = -1;
       end
     end
-    if (in_index < 0 && in_pending.size() != 0) begin
+    if (in_index < 0 && in_pending.size() != 0 && in_align < 0) begin
       in_frame = in_pending.pop_front();
       stall_at = in_stall_at.pop_front();
       stall_length = in_stall_cycles.pop_front();
@@ -122,15 +152,20 @@ module hub_controller_model (
     end
 
     in_beat = hc_in_valid && hc_in_ready === 1'b1;
+    if (in_beat && in_index == 0)
+      in_begun.push_back(in_frame);
     seen_valid = hc_out_valid === 1'b1;
     seen_taken = hc_out_ready;
     seen_data = hc_out_data;
     seen_last = hc_out_last;
+    if (hc_out_valid === 1'b1)
+      head_shown = 1;
     if (hc_out_ready && hc_out_valid === 1'b1) begin
       out_bytes.push_back(hc_out_data);
       if (hc_out_last === 1'b1) begin
         out_frames.push_back(out_bytes);
         out_bytes.delete();
+        head_shown = 0;
       end
     end
   endfunction
@@ -146,8 +181,29 @@ module hub_controller_model (
     return in_index >= 0 || in_pending.size() != 0;
   endfunction
 
+  // After a failure only: drops the frames that the hub did not take, so that the run goes on
+  function automatic void abandon_in();
+    in_pending.delete();
+    in_stall_at.delete();
+    in_stall_cycles.delete();
+    in_index = -1;
+    in_align = -1;
+  endfunction
+
   function automatic void hold_ready_low(int cycles);
     ready_low_cycles = cycles;
+  endfunction
+
+  function automatic void stall_out();
+    take_limit = 0;
+  endfunction
+
+  function automatic void take_out(int bytes);
+    take_limit = bytes;
+  endfunction
+
+  function automatic void release_out();
+    take_limit = -1;
   endfunction
 
 endmodule

@@ -300,6 +300,13 @@ module hub_repeater_tt_tb;
     $display("[%0t] %s", $time, text);
   endfunction
 
+  // What a case is doing, for the messages of the common checks
+  string activity = "";
+
+  function automatic string activity_text();
+    return activity == "" ? "" : {" (", activity, ")"};
+  endfunction
+
   // Figures
   bit verbose = 0;
   real latency_max = 0.0;
@@ -658,7 +665,7 @@ module hub_repeater_tt_tb;
     if (!decoded.crc_ok())
       fail($sformatf("hub response %s has a bad CRC", decoded.describe()));
     if (!item.response.accepts(decoded, reason))
-      fail(reason);
+      fail({reason, activity_text()});
     delay = (seen.times[0] - item.source.times[item.source.times.size()-1]) / core_period_ns;
     if (delay > RESPONSE_CYCLES)
       fail($sformatf("%s came %.1f cycles after the host packet", item.response.what, delay));
@@ -700,7 +707,7 @@ module hub_repeater_tt_tb;
                         item.source.packet.pid != PID_SOF))
       fail($sformatf("port %0d sent %s in the idle window, which carries SOFs only", port, stream_text(seen)));
     if (item == null) begin
-      fail($sformatf("port %0d: unexpected packet %s", port, stream_text(seen)));
+      fail($sformatf("port %0d: unexpected packet %s%s", port, stream_text(seen), activity_text()));
       return;
     end
     if (item.any_prefix)
@@ -738,7 +745,8 @@ module hub_repeater_tt_tb;
         fail($sformatf("port %0d: packet %0d from port %0d (%s) was not repeated", port, item.source.id,
                        item.source.port, item.source.packet != null ? item.source.packet.describe() : "raw"));
       else
-        fail($sformatf("no answer to packet %0d: expected %s", item.source.id, item.response.describe()));
+        fail($sformatf("no answer to packet %0d: expected %s%s", item.source.id, item.response.describe(),
+                       activity_text()));
       void'(pop_expectation(port));
       item.done = 1;
     end
@@ -1232,6 +1240,9 @@ module hub_repeater_tt_tb;
   // Hub controller link
   int hc_frames = 0;
 
+  // Every frame that the controller takes, for the cases that check a list of their own
+  byte_queue link_log[$];
+
   function automatic string bytes_text(byte_queue bytes);
     string text = "";
     foreach (bytes[i])
@@ -1258,15 +1269,23 @@ module hub_repeater_tt_tb;
       byte_queue wanted;
       frame = hc.out_frames.pop_front();
       hc_frames++;
+      link_log.push_back(frame);
       if (model.out_frames.size() == 0) begin
-        fail($sformatf("hc_out frame nobody sent: %s", bytes_text(frame)));
+        fail($sformatf("hc_out frame nobody sent: %s%s", bytes_text(frame), activity_text()));
       end else begin
         wanted = model.out_frames.pop_front();
         if (frame != wanted)
-          fail($sformatf("hc_out frame %s, expected %s", bytes_text(frame), bytes_text(wanted)));
-        model.out_frame_taken();
+          fail($sformatf("hc_out frame %s, expected %s%s", bytes_text(frame), bytes_text(wanted), activity_text()));
+        model.out_frame_taken(wanted);
       end
     end
+
+    // A frame that has begun on hc_out can no longer be superseded. A frame that begins on
+    // hc_in in the cycle that takes a SETUP's last byte counts as begun after that SETUP.
+    if (hc.head_shown && model.out_frames.size() != 0)
+      model.out_head_shown = 1;
+    while (hc.in_begun.size() != 0)
+      model.in_frame_begun(hc.in_begun.pop_front());
   endfunction
 
   bit started = 0;
