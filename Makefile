@@ -8,6 +8,8 @@
 -include mk/views.mk
 -include mk/cells.mk
 -include mk/scan_enable.mk
+-include mk/spares.mk
+-include mk/footprint.mk
 -include mk/eco.mk
 -include mk/eco_stage.mk
 
@@ -43,7 +45,7 @@ PNR := $(BUILD)/pnr
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all signoff record views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-eco-sources ci-early picture FORCE
+.PHONY: all signoff record views synth floorplan scan pdn place report-placed check-floorplan check-floorplan-fault ci ci-sources ci-early picture FORCE
 all: gds views
 
 # Content stamps
@@ -130,19 +132,19 @@ signoff run $(or $(3),$(SIGNOFF_CONFIG)) -j $(THREADS) --out $(1) $(2) 2>&1 | te
 @tail -1 $(1).log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off run in $(1) did not pass"; exit 1; }
 endef
 
-# Release 1.1's source checks run beside the rest, which needs the placed database in its order.
+# The source checks run beside the flow, which needs the placed database in its order.
 ci:
 	@mkdir -p $(BUILD)/ci
 	@status=0; \
-	$(MAKE) --no-print-directory -k ci-eco-sources > $(BUILD)/ci/eco_sources.out 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -k ci-release-1.0 || status=1; \
-	wait $$eco || status=1; \
-	echo "== release 1.1 source checks"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) |did not pass|^FROZEN EXCEPT' $(BUILD)/ci/eco_sources.out || true; \
-	tail -1 $(BUILD)/ci/signoff_eco_sources.log 2> /dev/null | grep -q '^SIGNOFF PARTIAL ' || status=1; \
+	$(MAKE) --no-print-directory -k ci-sources > $(BUILD)/ci/sources.out 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory -k ci-flow || status=1; \
+	wait $$sources || status=1; \
+	echo "== source checks"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) |did not pass' $(BUILD)/ci/sources.out || true; \
+	tail -1 $(BUILD)/ci/signoff_sources.log 2> /dev/null | grep -q '^SIGNOFF PARTIAL ' || status=1; \
 	exit $$status
 
-.PHONY: ci-release-1.0
-ci-release-1.0: ci-sources ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
+.PHONY: ci-flow
+ci-flow: eco-frozen-cases ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
   latency-report latency-report-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
@@ -150,12 +152,6 @@ ci-sources: THREADS := 8
 ci-sources:
 	@mkdir -p $(BUILD)/ci
 	$(call signoff-run,$(BUILD)/ci/signoff_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-
-# The same source checks of release 1.1, on the patched copy of the RTL and bench
-ci-eco-sources: THREADS := 6
-ci-eco-sources: eco-sources eco-frozen-cases
-	@mkdir -p $(BUILD)/ci
-	$(call signoff-run,$(BUILD)/ci/signoff_eco_sources,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(ECO_CONFIG))
 
 ci-early: report-placed
 	@mkdir -p $(BUILD)/ci
@@ -177,52 +173,31 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 	@test -s $@ || { echo "no picture written"; exit 1; }
 
 # Full sign-off
-# Release 1.0: rebuilds the layout to GDS and the views, runs our own scripts on the same layout, and then the
-# sign-off command over every check with the release bars, which plant our own fault cases too and need the
-# scripts' logs and activity files. Release 1.1 starts from release 1.0's final database: the ECO stage, its
-# views, our scripts on its layout and its own sign-off. Both halves run side by side once release 1.0's
-# layout exists, each logging to build/signoff/. The release runs compare their figures with runs/signoff.csv,
-# which make record writes in runs of their own, since sign-off refuses to record in a release run. Every
-# step runs even when an earlier one fails, and the target fails if any did.
+# Rebuilds the layout to GDS and the views, runs our own scripts and their fault cases on it, and then the sign-off
+# command over every check with the release bars, which plants our fault cases too and needs the scripts' logs and
+# activity files. Release runs compare their figures with runs/signoff.csv, which make record writes in a run of its
+# own, since sign-off refuses to record in a release run. Every step runs even when an earlier one fails, and the
+# target fails if any did. Releases 1.0 and 1.1 are built by make signoff at commit fbc29b2.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault clock-report clock-report-fault \
-  latency-report latency-report-fault workload-activity power-report power-report-fault cell-classes cell-classes-fault \
-  check-views check-views-fault scan-enable-report scan-enable-fault flow-timing
-.PHONY: signoff-release-1.0 signoff-release-1.1
+OWN_CHECKS := check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault \
+  clock-report clock-report-fault latency-report latency-report-fault workload-activity power-report power-report-fault \
+  cell-classes cell-classes-fault check-views check-views-fault scan-enable-report scan-enable-fault spare-report \
+  spare-report-fault footprint footprint-fault flow-timing
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-release-1.0 > $(BUILD)/signoff/release_1_0.log 2>&1 & release_10=$$!; \
-	$(MAKE) --no-print-directory signoff-release-1.1 > $(BUILD)/signoff/release_1_1.log 2>&1 & release_11=$$!; \
-	wait $$release_10 || status=1; wait $$release_11 || status=1; \
-	for release in 1_0 1_1; do \
-	  echo "== release $$release"; grep -E ' failed$$|^SIGNOFF ' $(BUILD)/signoff/release_$$release.log || true; \
-	done; \
-	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the layout, exit $$status"; \
-	exit $$status
-
-signoff-release-1.0: gds views
-	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check GRAY_STAGE=7_final || { echo "$$check failed"; status=1; }; \
 	done; \
+	echo "our scripts: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A) ' $(SIGNOFF_OUT).log || true; tail -1 $(SIGNOFF_OUT).log; \
 	tail -1 $(SIGNOFF_OUT).log | grep -Eq '^SIGNOFF PASS ' || status=1; \
-	exit $$status
-
-signoff-release-1.1: gds views
-	@status=0; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-flow-timing || { echo "eco-flow-timing failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min after the layout, exit $$status"; \
 	exit $$status
 
 # The figures that release runs and CI compare with, after a change that moves them
 .PHONY: record
-record: gds views eco-views
+record: gds views
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff-run,$(BUILD)/signoff/record,--record)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/record_eco 2>&1 | tee $(BUILD)/signoff/record_eco.log
-	@tail -1 $(BUILD)/signoff/record_eco.log | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' || { echo "sign-off record of the ECO did not pass"; exit 1; }

@@ -1,4 +1,4 @@
-# Functional ECO round on release 1.0's routed database
+# Functional ECO round on the released routed database
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -305,8 +305,10 @@ puts "release buffer trees: $retapped new cell inputs moved to a nearer copy of 
 step "retapped"
 
 # Sweep
-# Gates left without loads go, and then the gates that fed only them. Antenna diodes go with their net.
+# Gates left without loads go, and then the gates that fed only them. Antenna diodes go with their net. Spare
+# cells have no loads by design and stay.
 proc sweepable {inst} {
+  if {[string match spare_* [$inst getName]]} { return 0 }
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_* $master]} { return 0 }
   foreach pattern {sg13g2_sdf* sg13g2_df* sg13g2_dll* sg13g2_dlh* sg13g2_*lgcp* sg13g2_fill* sg13g2_decap* sg13g2_antenna*} {

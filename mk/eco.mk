@@ -1,19 +1,24 @@
-# Release 1.1: the hub link ECO on release 1.0's routed database
+# A functional ECO on the released routed database
+
+# Release 1.1 was built so on release 1.0 (commit fbc29b2, where one make signoff builds both). The same targets
+# take the next ECO on release 2.0's database: make eco-round ECO_PATCHES="eco/NAME.patch ...", with its own
+# sign-off configuration in ECO_CONFIG.
 
 # This fragment is included ahead of the main targets, so it keeps the default goal unchanged and names its own paths.
 eco_saved_goal := $(.DEFAULT_GOAL)
 
-# The ECO's own build tree. Release 1.0's rtl/, tb/ and model/ are never edited; the patches apply to a copy.
+# The ECO's own build tree. The released rtl/, tb/ and model/ are never edited; the patches apply to a copy.
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR = $(ECO_DIR)/pnr
-ECO_PATCHES := eco/hub_link.patch eco/bench.patch
+ECO_PATCHES ?=
 ECO_FROZEN := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv))
-ECO_CONFIG := signoff/hub_repeater_tt_eco.toml
+ECO_CONFIG ?= signoff/hub_repeater_tt_eco.toml
+ECO_HANDOFF ?= handoff/eco
 ECO_CORNERS := slow typ fast
 
 # The main Makefile's targets, run on the ECO's tree. Files that the ECO stage writes are marked old (-o), so
-# that make never tries to rebuild them through release 1.0's stages, which the ECO tree does not have.
+# that make never tries to rebuild them through the released layout's stages, which the ECO tree does not have.
 ECO_BUILT = 7_final.odb 7_final.def 7_final.v 7_final.gds $(foreach corner,$(ECO_CORNERS),7_final_$(corner).spef)
 ECO_MAKE = DESIGN_JSON=eco/design.json $(MAKE) --no-print-directory BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl \
   GATESIM_DESIGN=eco/design.json GRAY_STAGE=7_final GRAY_DB=$(ECO_PNR)/7_final.odb
@@ -24,6 +29,7 @@ eco_old = $(foreach file,$(1),-o $(ECO_PNR)/$(file))
 # Patched sources
 eco-sources: $(ECO_SRC)/patched.txt
 $(ECO_SRC)/patched.txt: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES))
+	@test -n "$(ECO_PATCHES)" || { echo "no ECO patch given: make eco-sources ECO_PATCHES=\"eco/NAME.patch ...\""; exit 1; }
 	@command -v patch > /dev/null || { echo "patch not installed (apt-get install patch)"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -37,18 +43,18 @@ $(ECO_SRC)/patched.txt: $(ECO_FROZEN) $(wildcard $(ECO_PATCHES))
 	cd $(ECO_SRC) && sha256sum rtl/*.v tb/*.sv tb/*.svh model/*.sv > patched.txt.part
 	mv $@.part $@
 
-# Synthesis of the patched RTL with release 1.0's settings
+# Synthesis of the patched RTL with the release's settings
 eco-synth: eco-sources
 	$(ECO_MAKE) synth
 
-# Fill, final database, parasitics and GDS, by release 1.0's own finish stage on the ECO's routed database
+# Fill, final database, parasitics and GDS, by the release's own finish stage on the ECO's routed database
 eco-finish: $(ECO_PNR)/6_eco.odb
 	$(ECO_MAKE) -o $(ECO_PNR)/6_eco.odb $(ECO_PNR)/7_final.odb
 
 eco-gds: eco-finish
 	$(ECO_MAKE) $(call eco_old,7_final.odb 7_final.def) gds
 
-# Views and their committed copies, which the ECO's sign-off compares under handoff/release_1_1
+# Views and their committed copies, which the ECO's sign-off compares under ECO_HANDOFF
 # The built files are marked old for make, which then would not see that they changed, so views older than the
 # final database or GDS are removed first (eco-3's views stood beside eco-5's layout once).
 eco-views: eco-gds
@@ -59,22 +65,22 @@ eco-views: eco-gds
 	$(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) views
 
 eco-handoff: eco-views
-	@mkdir -p handoff/release_1_1
-	cp $(addprefix $(ECO_DIR)/views/,$(HANDOFF_FILES)) handoff/release_1_1/
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(addprefix $(ECO_DIR)/views/,$(HANDOFF_FILES)) $(ECO_HANDOFF)/
 
 # The frozen check's exceptions, generated from the round's cell report into the ECO's configuration, which is
 # committed with them. eco-signoff fails when they differ from the build's report.
 eco-frozen: $(ECO_PNR)/6_eco.odb
 	$(PYTHON_EXE) eco/frozen_except.py --cells $(ECO_DIR)/reports/6_eco_cells.txt --config $(ECO_CONFIG)
 
-# The generator's check on a cell report written back from the configuration, and its fault cases (no layout needed)
+# The generator's check on a cell report written back from a configuration, and its fault cases (no layout needed).
+# The configuration is release 1.1's, kept as a test input.
 eco-frozen-cases:
-	$(PYTHON_EXE) eco/frozen_except_cases.py --config $(ECO_CONFIG)
+	$(PYTHON_EXE) eco/frozen_except_cases.py --config tests/cases/eco_frozen_config.toml
 
 # Picture of the ECO's final layout, cells only, with the ECO's cells and the new registers highlighted
-# (doc/images/release_1_1.png is a copy). The GUI runs under xvfb-run, as for make picture.
-ECO_HIGHLIGHT = eco_* u_hub_link.setup_slot_* u_hub_link.landing_slot* u_hub_link.shown_* u_hub_link.setup_count* \
-  u_hub_link.in_stale*
+# The GUI runs under xvfb-run, as for make picture.
+ECO_HIGHLIGHT ?= eco_*
 eco-picture: $(ECO_DIR)/reports/placed_eco.png
 $(ECO_DIR)/reports/placed_eco.png: $(ECO_PNR)/7_final.odb flow/layout_image.tcl flow/layout_image_view.tcl
 	BUILD_DIR=$(ECO_DIR) STAGE=7_final HIGHLIGHT="$(ECO_HIGHLIGHT)" IMAGE=$(abspath $@) RESOLUTION=2.6 timeout 600 \
@@ -90,7 +96,7 @@ ECO_OWN_CHECKS := gray-bus gray-bus-fault four-state four-state-fault scan-shift
 eco-checks:
 	@status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  echo "== $$check (release 1.1)"; $(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) $$check || { echo "$$check failed"; status=1; }; \
+	  echo "== $$check (ECO)"; $(ECO_MAKE) $(call eco_old,$(ECO_BUILT)) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -1,7 +1,7 @@
-# Release 1.1: the ECO round on release 1.0's routed database, from the patched netlist to 6_eco.odb
+# The ECO round on the released routed database, from the patched netlist to 6_eco.odb
 
 # This fragment is included ahead of the main targets, so it keeps the default goal unchanged and names its own
-# paths. Release 1.0's tree (BUILD) is only read. The ECO's tree has the patched sources in src/ and gets its own
+# paths. The released tree (BUILD) is only read. The ECO's tree has the patched sources in src/ and gets its own
 # synth/, eco/, pnr/ and reports/; eco-finish and eco-gds in mk/eco.mk take 6_eco.odb on from there.
 eco_stage_saved_goal := $(.DEFAULT_GOAL)
 
@@ -10,7 +10,7 @@ ECO_STAGE_TREE ?= $(or $(ECO_DIR),build/eco)
 ECO_STAGE_SOURCES ?= $(ECO_STAGE_TREE)/src/patched.txt
 
 # The main Makefile runs again on the ECO's own tree (BUILD set to it) for synthesis and the finish stage. There,
-# release 1.0's stages name the same files, so these rules are left out.
+# the release's stages name the same files, so these rules are left out.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_STAGE_TREE)))
 
 eco_stage_release = $(BUILD)
@@ -30,11 +30,14 @@ eco_stage_openroad = timeout 7200 openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: eco-patch eco-round eco-compare
 
-# Patched netlist, with release 1.0's synthesis settings
+# Patched netlist, with the release's synthesis settings
 $(eco_stage_netlist): $(ECO_STAGE_SOURCES) FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_STAGE_TREE) RTL_DIR=$(ECO_STAGE_TREE)/src/rtl
 
 # Netlist patch
+# ECO_UNITS names the units that the patch is meant to change (release 1.1: u_hub_link u_cg_link); a changed
+# endpoint elsewhere stops the patch.
+ECO_UNITS ?=
 eco-patch: $(eco_stage_work)/edits.tcl
 $(eco_stage_work)/release_timing.txt: $(eco_stage_work)/release_connections.txt
 $(eco_stage_work)/release_connections.txt: $(eco_stage_release_files) eco/export_connections.tcl $(eco_stage_common) \
@@ -46,6 +49,7 @@ $(eco_stage_work)/release_connections.txt: $(eco_stage_release_files) eco/export
 	$(call no-missing-names,$(eco_stage_work)/export_connections.log)
 $(eco_stage_work)/edits.tcl: $(eco_stage_netlist) $(eco_stage_release)/synth/hub_repeater_tt.v \
   $(eco_stage_work)/release_connections.txt $(eco_stage_work)/release_timing.txt eco/netlist_patch.py
+	@test -n "$(ECO_UNITS)" || { echo "no ECO_UNITS given"; exit 1; }
 	@mkdir -p $(eco_stage_reports)
 	timeout 3600 $(PYTHON_EXE) eco/netlist_patch.py --release-netlist $(eco_stage_release)/synth/hub_repeater_tt.v \
 	  --patched-netlist $(eco_stage_netlist) --connections $(eco_stage_work)/release_connections.txt \
@@ -53,7 +57,7 @@ $(eco_stage_work)/edits.tcl: $(eco_stage_netlist) $(eco_stage_release)/synth/hub
 	  --lef $(eco_stage_platform)/lef/sg13g2_stdcell.lef $(eco_stage_sram_lef)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	    $(eco_stage_sram_lef)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 	  --liberty $(eco_stage_platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --work $(eco_stage_work)/proof \
-	  --edits $@ --report $(eco_stage_reports)/eco_patch.txt 2>&1 | tee $(eco_stage_work)/netlist_patch.log
+	  --units $(ECO_UNITS) --edits $@ --report $(eco_stage_reports)/eco_patch.txt 2>&1 | tee $(eco_stage_work)/netlist_patch.log
 
 # One ECO round: edits, placement of the new cells, clock leaves, scan, repair and routing
 # OpenROAD reads its script as it runs, so the round runs from a copy that an edit of eco/ cannot reach.
@@ -80,7 +84,7 @@ $(eco_stage_pnr)/6_eco.odb: $(eco_stage_work)/edits.tcl $(eco_stage_scripts) eco
 	  $(eco_stage_reports)/6_eco_grt_repair.summary.txt $(eco_stage_reports)/6_eco_extracted.summary.txt \
 	  $(eco_stage_reports)/6_eco_extracted_repair.summary.txt $(eco_stage_reports)/6_eco.counts.txt
 
-# Nets whose routing differs from release 1.0's, which sign-off's frozen check counts as rerouted
+# Nets whose routing differs from the release's, which sign-off's frozen check counts as rerouted
 eco-compare: eco-finish
 	timeout 1800 $(PYTHON_EXE) eco/route_compare.py --before $(eco_stage_release_pnr)/7_final.def \
 	  --after $(eco_stage_pnr)/7_final.def --rerouted $(eco_stage_reports)/6_eco_rerouted.txt \

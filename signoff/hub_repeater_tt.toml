@@ -6,11 +6,12 @@ patience = 4
 # The routed database to judge; an earlier one (such as 6_route) serves to compare the flow's own timing
 [vars]
 stage = "7_final"
+build = "build"
 
 [files]
-synth = "build/synth/hub_repeater_tt.v"
-odb = "build/pnr/$stage.odb"
-gds = "build/pnr/7_final.gds"
+synth = "$build/synth/hub_repeater_tt.v"
+odb = "$build/pnr/$stage.odb"
+gds = "$build/pnr/7_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
