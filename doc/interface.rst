@@ -5,7 +5,10 @@ hub_repeater_tt connects to four PHYs, the hub controller, an APB master and the
 The PHY ports carry the prefix up\_ for the upstream port (port 0) and dn1\_ to dn3\_ for the
 downstream ports (ports 1 to 3). Below, P stands for any of up, dn1, dn2 and dn3, and N for 1 to 3.
 Vectors indexed by port, such as HUB_EVENT.resume_seen, use this numbering. The design behind these
-ports is in `Specification <specification.rst>`_.
+ports is in `Specification <specification.rst>`_. Release 2.0 has the ports, registers and
+behaviour of release 1.1, and this document describes them. Release 1.0 has the same ports and
+registers, and differs only in how the hub link handles a SETUP and the response that a SETUP
+aborts, as noted under Hub controller link.
 
 Top-level ports
 ---------------
@@ -399,9 +402,9 @@ hold ready high while no byte is offered. Once valid is high, the sender holds d
 unchanged until the byte is taken, and it never withdraws valid. Only a core reset clears
 hc_out_valid early. Frames are stored whole in the block in both directions.
 
-On hc_out the block is the sender. A frame that has been stored in buffer 0 therefore shows its
-first byte on hc_out_valid while hc_out_ready is still low, and a controller that raises
-hc_out_ready only once it has seen hc_out_valid, byte by byte, takes every frame. On
+On hc_out the block is the sender. A frame that has been stored in buffer 0 or a SETUP slot
+therefore shows its first byte on hc_out_valid while hc_out_ready is still low, and a controller
+that raises hc_out_ready only once it has seen hc_out_valid, byte by byte, takes every frame. On
 hc_in the controller is the sender and must follow the same rule. The block holds hc_in_ready
 high whenever buffer 1 is free, whether or not a byte is offered.
 
@@ -422,17 +425,16 @@ high whenever buffer 1 is free, whether or not a byte is offered.
      - The payload, 0 to 64 bytes, for DATA0 and DATA1, none for NAK and STALL
      - On the final byte
 
-Host to controller. A SETUP or OUT to HUB_CTRL.hub_address, with its data packet, is stored in
-buffer 0 and appears on hc_out only after its CRC16 has passed. The hub answers the host with ACK
+Host to controller. An OUT to HUB_CTRL.hub_address, with its data packet, is stored in buffer 0
+and appears on hc_out only after its CRC16 has passed. The hub answers the host with ACK
 once the packet is stored. It answers NAK while buffer 0 still holds a frame that has not been
 taken, and it does not answer a packet with a bad CRC or one longer than 64 bytes. A PING to the hub
 is answered ACK while buffer 0 is free and NAK while it is full. The controller sees the token's PID
 and the payload, but not the data PID. The hub keeps one data toggle for OUT data, as its control
 endpoint does. It expects DATA1 after a SETUP and changes the toggle with each packet that it stores
 for hc_out. An OUT data packet that repeats the last accepted PID was resent by the host after a
-lost ACK, so it is answered ACK and not forwarded, and the controller sees the data once. In
-release 1.0 the NAK while buffer 0 is full also meets a SETUP, which USB requires a device to accept
-(Specification, Known limitations). Release 1.1 removes that NAK, as described below.
+lost ACK, so it is answered ACK and not forwarded, and the controller sees the data once. SETUPs
+are handled apart, as described under SETUP handling below.
 
 Controller to host. A frame on hc_in is stored in buffer 1, the only IN buffer, which serves every
 endpoint of the hub's device. hc_in_ready is high while buffer 1 is free, and falls after the byte
@@ -443,9 +445,8 @@ controller must not send more than 64 payload bytes.
 
 While the core is in reset, hc_out_valid and hc_in_ready are low, and both buffers are emptied.
 
-Release 1.1. The paragraphs above describe release 1.0. Release 1.1 keeps the ports, the frame
-format and the valid/ready rule, and changes how SETUPs reach the controller (Specification, Hub
-controller link in release 1.1):
+SETUP handling. SETUPs use the same ports, frame format and valid/ready rule as OUT data, and reach
+the controller as follows (Specification, Hub controller link):
 
 * A SETUP to the hub's address and endpoint 0 with a DATA0 of 8 bytes and a good CRC16 is always
   answered ACK, whatever hc_out and hc_in are doing. It is held in one of three 8-byte SETUP slots,
@@ -462,6 +463,11 @@ controller link in release 1.1):
   an older one after taking a newer one's last byte. A SETUP whose ACK was lost is sent again by
   the host and can reach the controller twice, as a new transfer each time.
 * A core reset also empties the SETUP slots.
+
+Note that release 1.0, which has the same ports and registers, differs here. It stored a SETUP in
+buffer 0 like an OUT and answered it NAK while buffer 0 held a frame that had not been taken, which
+USB does not allow (Specification, Known limitations). It had no SETUP slots and no discard on
+hc_in. Releases 1.1 and 2.0 behave as described above.
 
 APB
 ---
@@ -698,10 +704,12 @@ Where requests meet
        after the grant.
    * - The bulk buffer's free list, allocations by TT1 to TT3
      - A TT takes its own reserved buffer first, then a shared one, and gets none when both are
-       exhausted (two reserved per TT, eight shared). Requests are served one a cycle in rotating
-       order, and the turn passes to the TT after the one served. Which shared buffer a TT gets is
-       left to the implementation, and so is whether an allocation can take a buffer freed in the
-       same cycle.
+       exhausted (two reserved per TT, eight shared). A TT asks for a buffer only for a
+       non-periodic start-split addressed to it, and the hub decodes one packet at a time, so two
+       requests never come in the same cycle. Each is answered before the next start-split can
+       reach any TT, so buffers go out in the order of the start-splits. The order between two
+       requests of one cycle is free. Which shared buffer a TT gets is left to the implementation,
+       and so is whether an allocation can take a buffer freed in the same cycle.
    * - An APB write and a core event on the same W1C bit
      - The core event wins, and the bit stays set.
    * - An APB write of PORTn_CTRL.enable = 1 and a babble disable of that port in the same cycle
@@ -712,8 +720,7 @@ Where requests meet
      - The order is free. The split is either dropped by the clear or taken after it.
    * - A frame on hc_in and an IN from the host
      - An IN that comes before the frame is stored whole gets NAK. A partial frame is never sent.
-   * - Release 1.1: a SETUP accepted and the pending SETUP shown in the same cycle
+   * - A SETUP accepted and the pending SETUP shown in the same cycle
      - The pending one counts as shown and is delivered whole. The newer one becomes pending.
-   * - Release 1.1: a SETUP accepted and the first byte of an endpoint 0 frame taken on hc_in in the
-       same cycle
+   * - A SETUP accepted and the first byte of an endpoint 0 frame taken on hc_in in the same cycle
      - The frame began while a SETUP was outstanding, so it is discarded.

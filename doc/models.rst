@@ -8,8 +8,9 @@ those rules in two Murphi models before the TT RTL is written. ``model/split_pro
 model of the messages between host, TT and full-speed device for bulk and control splits.
 ``model/tt_pipeline.m`` is a cycle-by-cycle model of the TT's periodic descriptor pipeline and of
 the bulk buffer allocator. A third model, ``model/hub_link_setup.m``, checks the hub link's SETUP
-handling of release 1.1 and came before that RTL change. All three run with ``make model``
-(rumur, from the Debian package of that name), which is not part of CI.
+handling, which came with release 1.1 and is unchanged in release 2.0 (``rtl/hub_link.v``). All
+three run with ``make model`` (rumur, from the Debian package of that name), which is not part of
+CI.
 
 Non-periodic splits
 -------------------
@@ -392,10 +393,11 @@ Open points
 Hub link SETUP handling
 -----------------------
 
-Release 1.1 answers every good SETUP to endpoint 0 of the hub with ACK, even while the controller
-holds hc_out_ready low, and a new SETUP aborts the control transfer in progress on both link
-directions. ``model/hub_link_setup.m`` checks these rules (Specification, Hub controller link in
-release 1.1) with a host, the hub link and the hub controller, before the RTL change is written.
+Releases 1.1 and 2.0 answer every good SETUP to endpoint 0 of the hub with ACK, even while the
+controller holds hc_out_ready low, and a new SETUP aborts the control transfer in progress on both
+link directions. ``model/hub_link_setup.m`` checks these rules (Specification, Hub controller link)
+with a host, the hub link and the hub controller. It was written before release 1.1's RTL change,
+which ``rtl/hub_link.v`` now contains unaltered.
 
 The design
 ~~~~~~~~~~
@@ -627,9 +629,10 @@ become a directed case in the testbench.
 Open points
 ~~~~~~~~~~~
 
-* The controller's duty above is stated neither in the specification nor in Ports and registers
-  (Hub controller link). A controller that queues hc_out bytes and answers them later breaks the
-  discard rule.
+* The controller's duty above is stated in the specification and in Ports and registers (Hub
+  controller link), but the block cannot check it. A controller that queues hc_out bytes and
+  answers them later breaks the discard rule.
 * An endpoint 0 frame that the host no longer wants (it gave up the transfer after the controller
   answered) holds buffer 1 until the next SETUP, and frames for other endpoints wait behind it. The
-  model has no other endpoint, so it does not show this. Release 1.0 behaves the same way.
+  model has no other endpoint, so it does not show this. Release 1.0 keeps such a frame too, and
+  gives it to the next IN to endpoint 0 (Specification, Known limitations).

@@ -441,24 +441,21 @@ bytes 1 to 3 cycles late.
 Hub controller link
 ~~~~~~~~~~~~~~~~~~~
 
-The hub link stores and forwards. It uses buffers 0 and 1 of the bulk SRAM, 64 bytes each, with
-the frame's header byte held beside the buffer.
+The hub link stores and forwards. OUT data from the host goes to buffer 0 and frames from the
+controller go to buffer 1. Both buffers are in the bulk SRAM, 64 bytes each, with the frame's header
+byte held beside the buffer. SETUP data is held in three SETUP slots of flops (below), never in
+buffer 0.
 
-A SETUP or OUT with its data packet to the hub's address is stored in buffer 0 and forwarded on
-hc_out only after its CRC16 has passed. The hub answers ACK once the packet is stored, NAK while
-buffer 0 still holds a packet that the controller has not taken, and nothing on a bad CRC, so the
-host retries. A stalled controller therefore never sees a damaged packet, and a SETUP with a bad
-CRC never reaches it. A data packet longer than 64 bytes is treated like one with a bad CRC. A PING
-gets NAK while buffer 0 is full and ACK once it is free.
+An OUT with its data packet to the hub's address is stored in buffer 0 and forwarded on hc_out only
+after its CRC16 has passed. The hub answers ACK once the packet is stored, NAK while buffer 0 still
+holds a packet that the controller has not taken, and nothing on a bad CRC, so the host retries. A
+stalled controller therefore never sees a damaged packet. A data packet longer than 64 bytes is
+treated like one with a bad CRC. A PING gets NAK while buffer 0 is full and ACK once it is free.
 
-The link keeps one data toggle for OUT data. It expects DATA1 after a SETUP and changes the toggle
-with each packet that it stores. A packet that repeats the last accepted toggle was resent by the
-host after a lost ACK, so it is answered ACK and not forwarded, and the controller sees it once.
-
-Note that USB requires a device to accept every SETUP with a good CRC, and a SETUP that arrives while
-buffer 0 is full is answered with NAK. That happens only when the controller has held hc_out_ready
-low from one transaction to the next, so the controller must take each frame promptly (see
-`Integration <integration.rst>`_).
+The link keeps one data toggle for OUT data. An accepted SETUP sets the expected toggle to DATA1,
+and the toggle changes with each packet that the link stores. A packet that repeats the last
+accepted toggle was resent by the host after a lost ACK, so it is answered ACK and not forwarded,
+and the controller sees it once.
 
 A frame from the controller on hc_in is stored whole in buffer 1. An IN to the hub's address and
 the frame's endpoint gets the stored packet, and any other IN to the hub gets NAK, as does any IN
@@ -466,29 +463,18 @@ before the frame is stored whole. A stored STALL or NAK is sent once and freed. 
 the host's ACK, so after a lost ACK the next IN gets the same packet again. hc_in_ready is high
 while buffer 1 is free.
 
-In the unit testbench the hub's answer began at most 17.5 cycles after the last nibble of the
-host's packet. The link is about 1,650 cells against the 400 planned, largely because it holds
-seven 32-bit word registers.
-
-Hub controller link in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 changes only the hub link, as an ECO on release 1.0's layout. The text above stays true
-of release 1.0. In release 1.1 the rules below replace release 1.0's handling of SETUP, and every
-rule above that they do not name (OUT, PING, the data toggle, buffers 0 and 1, IN responses) holds
-as written. The rules follow USB 2.0 (USB 2.0 specification, sections 8.4.6.4 and 8.5.3): a
-function accepts the data of every SETUP to a control endpoint and answers it with neither NAK nor
-STALL, a non-control endpoint ignores a SETUP, and a new SETUP aborts the control transfer in
-progress.
+SETUPs follow USB 2.0 (USB 2.0 specification, sections 8.4.6.4 and 8.5.3): a function accepts the
+data of every SETUP to a control endpoint and answers it with neither NAK nor STALL, a non-control
+endpoint ignores a SETUP, and a new SETUP aborts the control transfer in progress. The link applies
+that with the rules below.
 
 SETUP acceptance
   A SETUP token to HUB_CTRL.hub_address and endpoint 0, followed by a DATA0 packet of exactly
   8 bytes with a good CRC16, is answered ACK, whatever buffer 0, the SETUP slots, buffer 1 and both
   link directions are doing. A SETUP to any other endpoint, or whose data packet has a bad CRC16,
-  another length or the PID DATA1, gets no handshake and is not forwarded. SETUP data never goes
-  to buffer 0 and is never answered with NAK. An accepted SETUP sets the expected OUT toggle to
-  DATA1, as in release 1.0. LINK_STATUS.out_full and the answer to PING still follow buffer 0
-  alone, so a held SETUP sets neither.
+  another length or the PID DATA1, gets no handshake and is not forwarded, so a damaged SETUP never
+  reaches the controller. A SETUP is never answered with NAK. LINK_STATUS.out_full and the answer
+  to PING follow buffer 0 alone, so a held SETUP sets neither.
 
 SETUP slots
   SETUPs are held in three slots of 8 bytes, in flops inside u_hub_link beside buffer 0. At any time
@@ -512,11 +498,11 @@ Supersession
 Order on hc_out
   A control transfer reaches the controller as its SETUP followed by the OUT frames that the hub
   acknowledged for it, whole, once and in the host's order, or not at all. When hc_out is free, an
-  OUT frame that the hub acknowledged before the pending SETUP goes first; then the pending SETUP;
+  OUT frame that the hub acknowledged before the pending SETUP goes first, then the pending SETUP,
   then an OUT frame acknowledged after it. Once a SETUP has been shown, the OUT frames acknowledged
   for its transfer go out ahead of the next SETUP. A SETUP frame on hc_out is the header byte
-  {SETUP, endpoint 0} (8'hD0) and its 8 data bytes, with hc_out_last on the eighth, as in release
-  1.0. hc_out_valid is never withdrawn.
+  {SETUP, endpoint 0} (8'hD0) and its 8 data bytes, with hc_out_last on the eighth.
+  hc_out_valid is never withdrawn.
 
 IN side of an aborted transfer
   A SETUP is outstanding from its acceptance until the controller takes its last byte on hc_out, or
@@ -527,7 +513,7 @@ IN side of an aborted transfer
   frame whose first byte is taken in the same cycle as the SETUP's last byte is kept. While a SETUP
   is outstanding, an IN to endpoint 0 gets NAK. Frames for other endpoints are not touched.
 
-Controller duties in release 1.1
+Controller duties
   The hub cannot tell which SETUP an endpoint 0 frame answers, so the controller must answer only the
   latest SETUP that it has taken: once it has taken a SETUP's last byte, it must not begin a frame
   for an older one, not even in the same cycle. A controller that queued hc_out and answered late
@@ -536,8 +522,17 @@ Controller duties in release 1.1
   accepted again, so the controller can see the same SETUP twice and must treat the second as a new
   transfer, as USB 2.0 has a device do.
 
-Known limitations of release 1.1 are under Known limitations, where each item says which release it
-belongs to.
+Release 1.0 stored a SETUP in buffer 0 like an OUT, so it answered a SETUP with NAK while buffer 0
+held a packet that the controller had not taken, which USB does not allow. That happened only when
+the controller held hc_out_ready low from one transaction to the next, so a controller of release
+1.0 must take each frame promptly (see `Integration <integration.rst>`_). Release 1.0 also had no
+discard on the IN side. Releases 1.1 and 2.0 follow the rules in this section. Release 1.1 brought
+them in as an ECO on release 1.0's layout, and in release 2.0 they are part of the RTL.
+
+In release 1.0's unit testbench the hub's answer began at most 17.5 cycles after the last nibble of
+the host's packet. Release 1.0's link was about 1,650 cells against the 400 planned, largely because
+it holds seven 32-bit word registers. In release 1.1 the SETUP slots and their control added 212
+flops.
 
 Registers
 ~~~~~~~~~
@@ -595,8 +590,11 @@ and 2n+1 are reserved for TT n, and buffers 8 to 15 are shared. A TT takes its o
 buffer first and only then one from the shared list. Without the reservation, one TT with a long
 queue of bulk splits could take all 16 buffers and block control transfers on the other two ports.
 Now a TT can hold at most 10, and each other TT keeps two, so a control transfer on every other
-port can still start. Allocation requests are served one a cycle in rotating order among TT1 to
-TT3, and a TT whose request fails answers the start-split with NAK.
+port can still start. A TT asks for a buffer a few cycles after the token of its start-split and
+has the answer in the next cycle, and a TT whose request fails answers the start-split with NAK.
+The decoder passes on one token at a time, so two requests never meet. u_bulk_buffer still
+serves requests of one cycle in rotating order among TT1 to TT3, but that turn cannot be seen at
+the ports, and `Ports and registers <interface.rst>`_ leaves the order free.
 
 Full-speed byte port
 ~~~~~~~~~~~~~~~~~~~~
@@ -832,6 +830,13 @@ the root of its own tree.
 Every gate is also open while its domain is in reset. The enables of the core gates are
 combinational from their units' outputs, apart from the stream enable, which is a register in
 u_repeater.
+
+In idle a gate opens only for the SOFs and frame starts that the estimate below counts. The
+testbench does not check this. It sees the block at its ports only, because sign-off's design check
+refuses a bench reference into the design, and sign-off's mutant and gate-level runs simulate a
+flattened netlist in which the clock_gate wrappers no longer exist. A gate held open in idle changes
+no port and shows only in the idle figure of make power-report. Three mutants of that kind survive
+the bench (run verification-5).
 
 The flop counts below come from the synthesis of each unit on its own, except the core reset
 synchronizer, which is counted in the block's synthesis. Of the gated flops of an rx_port, 53 sit
@@ -1121,26 +1126,46 @@ tree are in the README's target table, from our clock tree report on the routed,
 Known limitations
 -----------------
 
-The first item belongs to release 1.0 only. Every other item holds for releases 1.0 and 1.1.
+Release 2.0 has the function of release 1.1, so its limitations are release 1.1's. The table gives
+the releases to which each item applies.
 
-* Release 1.0 only: a SETUP to the hub gets NAK while buffer 0 holds a packet that the controller
-  has not taken, although USB requires a device to accept every SETUP, and the first IN of a
-  transfer that a new SETUP started can get a stale endpoint 0 response from buffer 1. Release 1.1
-  accepts every good SETUP to endpoint 0 and discards such a response (Hub controller link in
-  release 1.1).
-* The hub link has one IN buffer for all endpoints of the hub's own device.
-* Periodic packets are at most 64 bytes, one SS or CS slot. The isochronous start and end
-  information of a split is not checked, and MDATA is never used.
-* No transaction starts in microframe 7.
-* The first-SOP rule holds within each direction only. Packets from upstream and from a downstream
-  port that overlap are both repeated, as described under Connectivity.
-* High-speed disconnect is not detected.
-* The hub does not chirp in reply to the host's reset. That handshake is left to the upstream PHY
-  and the controller.
-* While the hub is awake, no resume is driven on a selectively suspended port. K from such a port
-  is reported in HUB_EVENT.resume_seen, and the 20 ms resume on that port is not generated.
-* TTn_CTRL.clear_tt clears the whole TT, as `Protocol models <models.rst>`_ explains under Open
-  points.
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Limitation
+     - Releases
+   * - A SETUP to the hub gets NAK while buffer 0 holds a packet that the controller has not taken,
+       although USB requires a device to accept every SETUP, and the first IN of a transfer that a
+       new SETUP started can get a stale endpoint 0 response from buffer 1. Fixed in release 1.1,
+       which accepts every good SETUP to endpoint 0 and discards such a response (Hub controller
+       link).
+     - 1.0 only
+   * - The hub link has one IN buffer for all endpoints of the hub's own device. An endpoint 0
+       frame that the host no longer wants, because it gave up the transfer after the controller
+       answered, holds buffer 1, and frames for other endpoints wait behind it. In releases 1.1 and
+       2.0 the next accepted SETUP discards such a frame.
+     - 1.0, 1.1, 2.0
+   * - Periodic packets are at most 64 bytes, one SS or CS slot. The isochronous start and end
+       information of a split is not checked, and MDATA is never used.
+     - 1.0, 1.1, 2.0
+   * - No transaction starts in microframe 7.
+     - 1.0, 1.1, 2.0
+   * - The first-SOP rule holds within each direction only. Packets from upstream and from a
+       downstream port that overlap are both repeated, as described under Connectivity.
+     - 1.0, 1.1, 2.0
+   * - High-speed disconnect is not detected.
+     - 1.0, 1.1, 2.0
+   * - The hub does not chirp in reply to the host's reset. That handshake is left to the upstream
+       PHY and the controller.
+     - 1.0, 1.1, 2.0
+   * - While the hub is awake, no resume is driven on a selectively suspended port. K from such a
+       port is reported in HUB_EVENT.resume_seen, and the 20 ms resume on that port is not
+       generated.
+     - 1.0, 1.1, 2.0
+   * - TTn_CTRL.clear_tt clears the whole TT, as `Protocol models <models.rst>`_ explains under
+       Open points.
+     - 1.0, 1.1, 2.0
 
 Verification and sign-off
 -------------------------
@@ -1149,16 +1174,17 @@ The reference model (model/hub_reference.sv) and this specification come before 
 self-checking top-level testbench is written from them, independently of the RTL. It may have at
 most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=ppm_slow_rx,
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
-test=descriptors, test=hub_link and test=registers. They take 19.0 s together (run
-verification-3). Release 1.1's bench, with the SETUP cases in test=hub_link, took 13.8 s on the
-patched RTL (run verification-4). The workload run carries 1024-byte packets with the core clock at
-120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
+test=descriptors, test=hub_link and test=registers. The bench is release 1.1's, whose
+test=hub_link carries the SETUP cases, and release 2.0's rtl/, tb/ and model/ are file for file the
+copy that release 1.1's patches made. On that copy the twelve runs took 13.8 s (run
+verification-4). Release 1.0's bench took 19.0 s on release 1.0's RTL (run verification-3). The
+workload run carries 1024-byte packets with the core clock at 120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
 traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0
 cycles over every run. The other runs and what they cover are listed in `Design review
 <design_review.rst>`_.
 
-All twelve runs pass on the RTL. The workload run reports the following.
+All twelve runs pass on the RTL. The workload run reported the following on release 1.0's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1180,15 +1206,27 @@ All twelve runs pass on the RTL. The workload run reports the following.
      - 1.042
      -
 
-The TT protocol is model-checked before the TT RTL is written (``make model``), as `Protocol
-models <models.rst>`_ describes. Sign-off is ``signoff run signoff/hub_repeater_tt.toml`` in the
-modes func and shift at the slow, typical and fast corners, and ``make signoff`` rebuilds the
-layout from a clean checkout and runs it with our own scripts. CI runs sign-off's checks on the
-sources (lock, design and bench, coverage and mutants), the flow through global placement with an
-early sign-off on the placed database, our floorplan check, the Gray bus report, the four-state
-check and the latency report, each of our checks with its fault case. The floorplan check also
+The TT protocol was model-checked before the TT RTL was written, and the hub link's SETUP handling
+before release 1.1's change (``make model``), as `Protocol models <models.rst>`_ describes. Release
+2.0 is signed off with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
+limits, in the modes func and shift at the slow, typical and fast corners, and ``make signoff``
+rebuilds the layout from a clean checkout and runs it with our own scripts. CI runs sign-off's
+checks on the sources (lock, design and bench, coverage and mutants), the flow through global
+placement with an early sign-off on the placed database, our floorplan check, the Gray bus report,
+the four-state check and the latency report, each of our checks with its fault case, and ``make
+eco-frozen-cases`` (below). The floorplan check also
 checks that every chain runs from scan_in to scan_out, that no chain ends on a synchronizer's
 first stage and that every lockup latch drives only scan inputs.
+
+Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2. There, release
+1.1's RTL and bench changes were patches in eco/ that make applied to a copy of the sources, and
+its ECO had a sign-off configuration of its own with the same limits and a [frozen] table on
+release 1.0's database. Those patches are now part of rtl/, tb/ and model/ and have left eco/.
+Release 1.1's configuration is kept only as a test input, tests/cases/eco_frozen_config.toml, on
+which ``make eco-frozen-cases`` checks the generator of the frozen check's exceptions and its fault
+cases without a layout. The ECO round's scripts stay for the next ECO on release 2.0's database
+(``make eco-round ECO_PATCHES=... ECO_UNITS=... ECO_CONFIG=...``), which will need its own
+configuration with the same limits, a [frozen] table and its own targets.
 
 Our own scripts cover what sign-off does not measure, each with a fault case that must fail.
 
@@ -1221,7 +1259,8 @@ Our own scripts cover what sign-off does not measure, each with a fault case tha
      - Every hand-off view read back in a fresh session: outline, pins and layers, obstructions,
        scan chains, SDC names, and the Liberty arcs against the block's own timing
    * - make flow-timing
-     - The flow's worst slack beside sign-off's on the routed databases before and after the
-       ECO, in both modes (a report, which fails only when a run fails)
+     - The flow's worst slack beside sign-off's on the routed database before and after the
+       flow's own repair (6_route and 7_final), in both modes (a report, which fails only when a
+       run fails)
 
 The block is one level, so no flat timing across a hierarchy is needed.
