@@ -28,9 +28,9 @@ gray-bus:
 
 gray-bus-fault:
 	@mkdir -p $(CHECKS)
-	@status=0; BUILD_DIR=$(BUILD) CORNERS="$(GRAY_CORNERS)" $(gray_database) \
+	@status=0; BUILD_DIR=$(BUILD) STAGE=$(GRAY_STAGE) CORNERS="$(GRAY_CORNERS)" $(gray_database) \
 	  $(OPENROAD) -log $(CHECKS)/gray_bus_fault.log tests/cases/gray_bus_fault.tcl > /dev/null || status=$$?; \
-	  grep -E '^(moved|  FAIL|caught|MISSED|GRAY BUS FAULT|Error)' $(CHECKS)/gray_bus_fault.log || true; \
+	  grep -E '^(planted|before|after|caught|still|  other|stated|MISSED|GRAY BUS FAULT|FAIL|Error)' $(CHECKS)/gray_bus_fault.log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^GRAY BUS FAULT TEST PASS' $(CHECKS)/gray_bus_fault.log; then exit 1; fi
 
 four-state:

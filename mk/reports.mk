@@ -37,9 +37,9 @@ clock-report:
 
 clock-report-fault:
 	@mkdir -p $(REPORT_CHECKS)
-	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) $(report_parasitics) \
+	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) CORNERS="$(CLOCK_CORNERS)" $(report_parasitics) \
 	  $(REPORTS_OPENROAD) -log $(REPORT_CHECKS)/clock_tree_fault.log tests/cases/clock_tree_fault.tcl > /dev/null || status=$$?; \
-	  grep -E '^(before|after|caught|MISSED|CLOCK TREE FAULT|Error)' $(REPORT_CHECKS)/clock_tree_fault.log || true; \
+	  grep -E '^(planted|before|after|caught|MISSED|CLOCK TREE FAULT|FAIL|Error)' $(REPORT_CHECKS)/clock_tree_fault.log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^CLOCK TREE FAULT TEST PASS' $(REPORT_CHECKS)/clock_tree_fault.log; then exit 1; fi
 
 latency-report:

@@ -26,13 +26,11 @@ scan-enable-report:
 	  if [ $$status -ne 0 ] || [ "$$(tail -1 $(SCAN_ENABLE_REPORTS)/scan_enable_$(REPORT_STAGE).log)" != "SCAN ENABLE PASS" ]; then \
 	    echo "scan enable report failed (exit $$status), see $(SCAN_ENABLE_REPORTS)/scan_enable_$(REPORT_STAGE).txt"; exit 1; fi
 
-# The fault case runs at the slow corner unless SCAN_ENABLE_FAULT_CORNERS names others.
-SCAN_ENABLE_FAULT_CORNERS ?= slow
 scan-enable-fault:
 	@mkdir -p $(SCAN_ENABLE_CHECKS)
-	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) CORNERS="$(SCAN_ENABLE_FAULT_CORNERS)" $(scan_enable_database) \
+	@status=0; BUILD_DIR=$(BUILD) STAGE=$(REPORT_STAGE) CORNERS="$(SCAN_ENABLE_CORNERS)" $(scan_enable_database) \
 	  $(SCAN_ENABLE_OPENROAD) -log $(SCAN_ENABLE_CHECKS)/scan_enable_fault.log tests/cases/scan_enable_fault.tcl > /dev/null || status=$$?; \
-	  grep -E '^(before|after|caught|stated|MISSED|SCAN ENABLE FAULT|Error)' $(SCAN_ENABLE_CHECKS)/scan_enable_fault.log || true; \
+	  grep -E '^(planted|before|after|caught|stated|MISSED|SCAN ENABLE FAULT|FAIL|Error)' $(SCAN_ENABLE_CHECKS)/scan_enable_fault.log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^SCAN ENABLE FAULT TEST PASS' $(SCAN_ENABLE_CHECKS)/scan_enable_fault.log; then exit 1; fi
 
 .DEFAULT_GOAL := $(scan_enable_saved_goal)

@@ -177,17 +177,14 @@ if {[llength $unannotated]} {
   finish
 }
 
-# Session-only edit of the loaded design, for fault cases
-# It comes after the parasitics check, since the nets that it adds have no SPEF.
-if {[info exists ::env(SCAN_ENABLE_EDIT)]} {
-  eval $::env(SCAN_ENABLE_EDIT)
-  lassign [enable_tree] tree_nets leaves
-}
-
 # Pins reached
+# Spare flops (spare_*) have SCE tied low and are not expected on the tree.
 set expected [dict create]
 foreach master $scan_masters {
-  foreach cell [get_cells -quiet -filter "ref_name == $master" *] { dict set expected [get_full_name $cell]/SCE 1 }
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    if {[string match spare_* [get_full_name $cell]]} continue
+    dict set expected [get_full_name $cell]/SCE 1
+  }
 }
 set reached [dict create]
 set others [dict create]

@@ -122,6 +122,10 @@ scheme = "reset"
 from = ["u_rx_up.u_rx_reset_sync.u_stage2", "u_rx_dn1.u_rx_reset_sync.u_stage2", "u_rx_dn2.u_rx_reset_sync.u_stage2", "u_rx_dn3.u_rx_reset_sync.u_stage2"]
 reason = "a receive domain's reset state is released into the core domain through its own reset_sync"
 
+# The kit's density rules, on the metal fill of flow/finish.tcl and the Activ fill of flow/fill_front_end.py
+[decks]
+density = true
+
 # Hand-off views, committed by make handoff
 [[rebuilt]]
 committed = "handoff/hub_repeater_tt.lef"
@@ -144,9 +148,9 @@ committed = "handoff/hub_repeater_tt_pins.csv"
 built = "build/views/hub_repeater_tt_pins.csv"
 
 # Fault cases of our own checks
-# Each build runs the fault case, which must pass, and then leaves the fault that it planted where the plain
-# check reads. The command is the plain check, which must then fail. make's -o keeps a copy of the project
-# from rebuilding the placed database through the stage stamps.
+# Each build runs the fault case, which must pass, and then puts the fault that it planted in the file that the
+# plain check reads. The command is the plain check, which must then fail. make's -o keeps a copy of the project
+# from rebuilding the placed database through the stage stamps. CI's floorplan check reads the placed database.
 [[fault]]
 name = "floorplan_macro_turned"
 build = "make -o build/pnr/4_place.odb check-floorplan-fault && cp build/tests/floorplan_fault/macro_turned.odb build/pnr/4_place.odb"
@@ -154,12 +158,14 @@ command = "make -o build/pnr/4_place.odb check-floorplan"
 says = "FAIL macro_u_tt1.u_ss_buffer"
 needs = ["build/pnr/4_place.odb"]
 
+# At the routed stage the Gray bus, clock tree and scan enable reports read the corners' extracted SPEF, so
+# their fault cases plant a slow net in copies of those files, which then replace the stage's own.
 [[fault]]
-name = "gray_bus_stage_moved"
-build = "make gray-bus-fault && cp build/checks/gray_bus_fault/pnr/4_place.odb build/pnr/4_place.odb"
-command = "make gray-bus GRAY_STAGE=4_place"
-says = "FAIL u_rx_dn2"
-needs = ["build/pnr/4_place.odb"]
+name = "gray_bus_bit_slow"
+build = "make gray-bus-fault GRAY_STAGE=7_final && cp build/checks/gray_bus_fault/fault/pnr/7_final_slow.spef build/checks/gray_bus_fault/fault/pnr/7_final_fast.spef build/pnr/"
+command = "make gray-bus GRAY_STAGE=7_final"
+says = "FAIL u_rx_dn2 slow bus"
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final_*.spef"]
 
 [[fault]]
 name = "four_state_reset_dropped"
@@ -184,14 +190,13 @@ says = "FAIL: first mismatch"
 release = true
 needs = ["build/pnr/7_final.v"]
 
-# The clock tree fault case edits only its session, so its edit is planted as the report's own CLOCK_TREE_EDIT.
 [[fault]]
-name = "clock_tree_delay_added"
-build = "make clock-report-fault && sed -n '/^set edit {$/,/^}$/p' tests/cases/clock_tree_fault.tcl | sed '1d;$d' > build/report_checks/clock_tree_fault/planted_edit.tcl"
-command = "CLOCK_TREE_EDIT=\"$(cat build/report_checks/clock_tree_fault/planted_edit.tcl 2> /dev/null)\" make clock-report"
-says = "FAIL dn2_rx_clk"
+name = "clock_tree_leaf_slow"
+build = "make clock-report-fault && cp build/report_checks/clock_tree_fault/fault/pnr/7_final_slow.spef build/report_checks/clock_tree_fault/fault/pnr/7_final_fast.spef build/pnr/"
+command = "make clock-report"
+says = "FAIL dn2_rx_clk slow"
 release = true
-needs = ["build/pnr/7_final.odb", "build/pnr/7_final*.spef"]
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final_*.spef"]
 
 [[fault]]
 name = "power_idle_as_load"
@@ -218,11 +223,27 @@ says = "FAIL pin_map"
 release = true
 needs = ["build/views/*", "build/pnr/7_final*.spef"]
 
-# The scan enable fault case edits only its session, so its edit is planted as the report's own SCAN_ENABLE_EDIT.
 [[fault]]
-name = "scan_enable_fanout_collapsed"
-build = "make scan-enable-fault && sed -n '/^set edit {$/,/^}$/p' tests/cases/scan_enable_fault.tcl | sed '1d;$d' > build/report_checks/scan_enable_fault/planted_edit.tcl"
-command = "SCAN_ENABLE_EDIT=\"$(cat build/report_checks/scan_enable_fault/planted_edit.tcl 2> /dev/null)\" make scan-enable-report SCAN_ENABLE_CORNERS=slow"
-says = "SCAN ENABLE FAIL"
+name = "scan_enable_root_slow"
+build = "make scan-enable-fault && cp build/report_checks/scan_enable_fault/fault/pnr/7_final_slow.spef build/report_checks/scan_enable_fault/fault/pnr/7_final_fast.spef build/pnr/"
+command = "make scan-enable-report"
+says = "FAIL slow: worst pin"
+release = true
+needs = ["build/pnr/7_final.odb", "build/pnr/7_final_*.spef"]
+
+[[fault]]
+name = "spare_group_planted"
+build = "make spare-report-fault && cp build/checks/spare_fault/7_final.odb build/pnr/7_final.odb"
+command = "make spare-report"
+says = "SPARE REPORT FAIL"
 release = true
 needs = ["build/pnr/7_final.odb", "build/pnr/7_final*.spef"]
+
+# The footprint is release 1.1's, and its fault case's moved pin replaces the built abstract.
+[[fault]]
+name = "footprint_pin_moved"
+build = "make footprint-fault && cp build/checks/footprint_fault/moved_pin/hub_repeater_tt.lef build/views/hub_repeater_tt.lef"
+command = "make footprint"
+says = "DIFF lef pin hc_in_data[0] shapes"
+release = true
+needs = ["build/views/hub_repeater_tt.lef", "build/views/hub_repeater_tt_pins.csv"]

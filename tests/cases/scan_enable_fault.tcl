@@ -1,4 +1,4 @@
-# Every scan flop on the scan_en port buffer, as before the tree is built, must fail the scan enable report
+# A slow root net of the scan_en tree, planted in the extracted parasitics, must fail the scan enable report
 
 set build_dir build
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
@@ -6,41 +6,58 @@ set stage 7_final
 if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
 set database $build_dir/pnr/$stage.odb
 if {[info exists ::env(STAGE_DB)]} { set database $::env(STAGE_DB) }
-set corners slow
+set corners {slow fast}
 if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
+set python python3
+if {[info exists ::env(PYTHON_EXE)]} { set python $::env(PYTHON_EXE) }
 set work $build_dir/report_checks/scan_enable_fault
-file mkdir $work
+file delete -force $work
+file mkdir $work/clean/pnr $work/fault/pnr
 
-# The report reads the stage from the main build and writes its own files under the work folder.
-set environment [list BUILD_DIR=$work STAGE=$stage STAGE_DB=$database CORNERS=$corners]
-
-# Fault: every SCE pin moved onto the output net of the scan_en port buffer, in the session's copy only
-# The moved pins bring no wire with them, so the fault is lighter than a real unbuffered net. It still breaks
-# the rule at the slow corner, but at the fast corner it only just meets it, so this case runs at the slow
-# corner unless told otherwise.
-set edit {
-  set block [ord::get_db_block]
-  set port_buffer ""
-  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set port_buffer [$iterm getInst] }
-  }
-  set root_net [[$port_buffer findITerm X] getNet]
-  set moved 0
-  foreach inst [$block getInsts] {
-    set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || [[$inst getMaster] getName] ni $scan_masters} continue
-    $enable disconnect
-    $enable connect $root_net
-    incr moved
-  }
-  note "NOTE $corner: fault, $moved SCE pins moved onto [$root_net getName]"
+proc missed {text} {
+  puts "MISSED: $text"
+  puts "SCAN ENABLE FAULT TEST FAIL"
+  exit 1
 }
 
-# The same report without and with the fault
-proc run_report {name environment} {
-  global work
-  set failed [catch {exec env {*}$environment openroad -no_init -no_splash -exit -threads 4 \
-    scripts/scan_enable_report.tcl > $work/$name.log 2>@1}]
+# Output net of the scan_en port buffer
+read_db $database
+set block [ord::get_db_block]
+set port [$block findBTerm scan_en]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} { missed "no net on port scan_en in $database" }
+set port_buffers {}
+foreach iterm [[$port getNet] getITerms] {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [$iterm getInst] }
+}
+if {[llength $port_buffers] != 1} { missed "[llength $port_buffers] cells on the scan_en port net, expected its one buffer" }
+set root_net ""
+foreach iterm [[lindex $port_buffers 0] getITerms] {
+  if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
+}
+if {$root_net eq "" || $root_net eq "NULL"} { missed "the scan_en port buffer drives no net" }
+set net_name [$root_net getName]
+
+# Fault: the root net at 60 times its resistance and 15 times its capacitance, in every corner's SPEF
+# The report reads the SPEF beside the database, so each folder gets a link to the database.
+foreach folder {clean fault} {
+  file link -symbolic $work/$folder/pnr/$stage.odb [file normalize $database]
+}
+foreach corner $corners {
+  set spef [file normalize [file rootname $database]_$corner.spef]
+  if {![file exists $spef]} { missed "$spef not found" }
+  file link -symbolic $work/clean/pnr/${stage}_$corner.spef $spef
+  if {[catch {exec $python tests/cases/spef_fault.py $spef $work/fault/pnr/${stage}_$corner.spef --net $net_name \
+      --resistance 60 --capacitance 15} output]} {
+    missed "SPEF of $corner not planted: $output"
+  }
+  puts $output
+}
+
+# The plain report on the clean and on the planted files
+proc run_report {name} {
+  global work stage corners
+  set failed [catch {exec env BUILD_DIR=$work/$name STAGE=$stage CORNERS=$corners openroad -no_init -no_splash \
+    -exit -threads 4 scripts/scan_enable_report.tcl > $work/$name.log 2>@1}]
   set lines {}
   if {[file exists $work/$name.log]} {
     set in [open $work/$name.log]
@@ -50,23 +67,22 @@ proc run_report {name environment} {
   return [list $failed $lines]
 }
 
-lassign [run_report clean $environment] clean_failed clean_lines
-lassign [run_report fault [concat $environment [list SCAN_ENABLE_EDIT=$edit]]] fault_failed fault_lines
+lassign [run_report clean] clean_failed clean_lines
+lassign [run_report fault] fault_failed fault_lines
 
 # Expected: the rule met before, broken after, at every corner
 set missed 0
 foreach corner $corners {
   set before [lsearch -inline -regexp $clean_lines "^(PASS|FAIL) $corner: worst pin "]
   set after [lsearch -inline -regexp $fault_lines "^(PASS|FAIL) $corner: worst pin "]
-  set planted [lsearch -inline -regexp $fault_lines "^NOTE $corner: fault, \[1-9\]"]
   set margin_before ""
   set margin_after ""
   regexp {margin (-?[0-9.]+) ns} $before -> margin_before
   regexp {margin (-?[0-9.]+) ns} $after -> margin_after
   puts "before: $before"
   puts "after:  $after"
-  if {$margin_before eq "" || $margin_after eq "" || $planted eq ""} {
-    puts "MISSED $corner: the rule's line or the fault's note is missing, see $work/clean.log and $work/fault.log"
+  if {$margin_before eq "" || $margin_after eq ""} {
+    puts "MISSED $corner: no line for the rule, see $work/clean.log and $work/fault.log"
     incr missed
   } elseif {![string match PASS* $before] || $margin_before < 0} {
     puts "MISSED $corner: the rule already fails without the fault (margin $margin_before ns)"
@@ -87,7 +103,7 @@ if {!$missed && !$clean_failed && $clean_verdict ne "" && $fault_failed && $verd
 }
 if {!$missed} {
   puts "MISSED: clean report exit [expr {$clean_failed ? "non-zero" : "zero"}] with \"$clean_verdict\",\
- faulty report exit [expr {$fault_failed ? "non-zero" : "zero"}] with \"$verdict\""
+ planted report exit [expr {$fault_failed ? "non-zero" : "zero"}] with \"$verdict\""
 }
 puts "SCAN ENABLE FAULT TEST FAIL"
 exit 1
