@@ -10,6 +10,8 @@
 -include mk/scan_enable.mk
 -include mk/spares.mk
 -include mk/footprint.mk
+-include mk/fill.mk
+-include mk/gate_idle.mk
 -include mk/eco.mk
 -include mk/eco_stage.mk
 
@@ -31,7 +33,7 @@ SIGNOFF_CONFIG := signoff/hub_repeater_tt.toml
 
 # Synthesis through ORFS
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/synth FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD))/synth FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) RTL_DIR=$(abspath $(RTL_DIR))
 SYNTH_RESULTS := $(BUILD)/synth/results/ihp-sg13g2/hub_repeater_tt/base
 SYNTH_REPORTS := $(BUILD)/synth/reports/ihp-sg13g2/hub_repeater_tt/base
@@ -63,7 +65,7 @@ $(STAMPS)/scan: $(PNR)/2_floorplan.odb flow/scan_replace.tcl $(COMMON) FORCE
 	$(update-stamp)
 $(STAMPS)/pdn: $(PNR)/2_scan.odb flow/pdn.tcl $(COMMON) FORCE
 	$(update-stamp)
-$(STAMPS)/place: $(PNR)/3_pdn.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl $(SDC) $(COMMON) FORCE
+$(STAMPS)/place: $(PNR)/3_pdn.odb flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/spares.tcl $(SDC) $(COMMON) FORCE
 	$(update-stamp)
 $(STAMPS)/report: $(PNR)/4_place.odb flow/report_placed.tcl $(SDC) $(COMMON) FORCE
 	$(update-stamp)

@@ -24,7 +24,11 @@ estimate_parasitics -placement
 # so that the gate's weak output drives a short wire.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# Spare clock gates drive nothing, so they are left out here and below.
+set gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  if {![string match spare_* [get_full_name $gate]]} { lappend gates $gate }
+}
 foreach gate $gates {
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] -filter "direction == input"]
   set sum_x 0.0
@@ -114,6 +118,122 @@ foreach gate $gates {
   }
   if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
   $gate_inst setLocation {*}[[lindex $loads 0] getLocation]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Receive tree roots
+# The builder gives each receive mux output a tree of its own, which puts the EB root gate two buffers below
+# the mux, and it hangs the gate's sinks on leaves of about four, so the gate's root buffer drives 16 leaves
+# and the fanout split below adds a level. The EB sinks then came out 1.4 to 1.6 ns after the pin against the
+# planned 0.9 ns. The gate moves back onto the mux output, and its sinks are grouped again at eight a leaf,
+# so the tree is port buffer, mux, gate, root buffer and leaves. Buffers left without loads are removed.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+foreach port {up dn1 dn2 dn3} {
+  set mux_net [[[$block findInst u_clk_mux_$port.u_cell] findITerm X] getNet]
+  set eb_gate [$block findInst u_rx_$port.u_eb_gate.u_cell]
+  set clock_pin [$eb_gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {$old_net ne $mux_net} {
+    $clock_pin disconnect
+    $clock_pin connect $mux_net
+    remove_unloaded $old_net
+  }
+
+  set root_net ""
+  foreach iterm [[[$eb_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root_net [[[$iterm getInst] findITerm X] getNet] }
+  }
+  set sinks {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      # The builder's dummy loads have no output net.
+      set output_net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} { lappend nets $output_net }
+    }
+    if {$net ne $root_net} { odb::dbNet_destroy $net }
+  }
+
+  # Leaves along the longer side of the EB, eight sinks or fewer each
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {([llength $points] + 7) / 8}]
+  set per_group [expr {([llength $points] + $groups - 1) / $groups}]
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+  # More than 64 sinks need a second root buffer beside the first, on the gate's output, because a third
+  # level would cost more than the gate's extra load.
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { set root [$iterm getInst] }
+  }
+  set roots [list $root]
+  set root_nets [list $root_net]
+  for {set count 1} {$count < ($groups + 7) / 8} {incr count} {
+    set extra [odb::dbInst_create $block $leaf_master rx_root_${port}_$count]
+    set extra_net [odb::dbNet_create $block rx_root_${port}_${count}_net]
+    $extra_net setSigType CLOCK
+    [$extra findITerm A] connect [[$eb_gate findITerm GCLK] getNet]
+    [$extra findITerm X] connect $extra_net
+    $extra setLocation {*}[$root getLocation]
+    $extra setPlacementStatus PLACED
+    lappend roots $extra
+    lappend root_nets $extra_net
+  }
+
+  set leaf_count 0
+  for {set first 0} {$first < [llength $points]} {incr first $per_group} {
+    set name rx_leaf_${port}_$leaf_count
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [lindex $root_nets [expr {$leaf_count * [llength $roots] / $groups}]]
+    [$leaf findITerm X] connect $leaf_net
+    set sum_x 0.0
+    set sum_y 0.0
+    set group [lrange $points $first [expr {$first + $per_group - 1}]]
+    foreach point $group {
+      lassign $point x y iterm
+      $iterm disconnect
+      $iterm connect $leaf_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $leaf setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+  }
+  puts "receive tree $port: EB gate on [$mux_net getName], [llength $sinks] sinks on $groups leaves under [llength $roots] root buffers"
 }
 detailed_placement
 estimate_parasitics -placement
@@ -351,10 +471,16 @@ foreach root [concat $free_root [lmap gate $root_gates {get_full_name $gate}]] {
 }
 puts "root delays: $root_delays delay cells"
 
+# Receive trees are matched only to within 0.2 ns of their target. They are asynchronous to every other
+# clock, so their insertion buys nothing, and each delay cell that lifts the ungated branch would only add
+# hold delay on the receive inputs. The specification allows them 0.5 ns of skew.
+set rx_allowance 0.2
+
 set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set inserted 0
   dict for {name target} $targets {
+    if {[string match *_rx_clk $name]} { set target [expr {$target - $rx_allowance}] }
     set nets [sink_nets [sink_pins [get_clocks $name]]]
     dict for {net sinks} $nets {
       set leaf [leaf_driver $net $sinks]

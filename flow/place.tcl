@@ -37,6 +37,9 @@ foreach inst $port_registers {
 # Scan chains
 source flow/scan_stitch.tcl
 
+# Spare cells
+source flow/spares.tcl
+
 # Electrical repair and legal placement
 # Repair passes over nets under case analysis, so the scan enable, which reaches every flop, is freed while its tree is built.
 unset_case_analysis [get_ports scan_en]

@@ -10,12 +10,25 @@ set prefix $report_dir/placed_$mode
 # Constraint coverage
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $prefix.check.txt
 # These checks print nothing when they pass, so any line counts, and a line without a count counts as one.
+# Spare flops have their clock pins tied, so they are unclocked by design. Their pins are not counted, nor
+# is a warning that lists nothing else.
 set problems 0
 set lines 0
+set listed 0
+set spares 0
 set check [open $prefix.check.txt]
 while {[gets $check line] >= 0} {
+  if {[regexp {^\s*spare_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+    incr problems -1
+    if {[incr spares] == $listed} { incr lines -1 }
+    continue
+  }
   if {[string trim $line] ne ""} { incr lines }
-  if {[regexp {^Warning: There (?:is|are) (\d+)} $line -> count]} { incr problems $count }
+  if {[regexp {^Warning: There (?:is|are) (\d+)} $line -> count]} {
+    incr problems $count
+    set listed $count
+    set spares 0
+  }
 }
 close $check
 if {$lines && !$problems} { set problems $lines }

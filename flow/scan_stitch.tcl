@@ -1,4 +1,4 @@
-# Scan chains, stitched by location after global placement
+# Scan chains, stitched by clock tree and location after global placement
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -78,13 +78,19 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # Units: a flop, or a synchronizer's two stages, which must stay together so that a chain never leaves a first stage
+# Spare flops are left out by name, because their clock and scan inputs are tied.
 set scan_masters [dict values $scan_flops]
 set units {}
 set paired {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   set name [$inst getName]
+  if {[string match spare_* $name]} continue
   if {[dict exists $paired $name]} continue
   if {[string match *sync*.u_stage1 $name]} {
     set second [$block findInst [string range $name 0 end-1]2]
@@ -123,50 +129,132 @@ proc order_by_location {units} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Order of trees: from a start point, always to the nearest end of a tree not yet taken, which is
+# then run from that end. Returns {tree unit} pairs.
+proc sequence_trees {names start} {
+  set left [dict create]
+  foreach tree $names {
+    dict set left $tree [order_by_location [dict get $::trees $tree]]
+  }
+  set sequence {}
+  set here $start
+  while {[dict size $left]} {
+    set best ""
+    dict for {tree ordered} $left {
+      foreach reversed {0 1} {
+        set end [expr {$reversed ? [lindex $ordered end 0] : [lindex $ordered 0 0]}]
+        set gap [distance $here [location $end]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $tree $reversed] }
+      }
+    }
+    lassign $best gap tree reversed
+    set ordered [dict get $left $tree]
+    if {$reversed} { set ordered [lreverse $ordered] }
+    foreach unit $ordered {
+      lappend sequence [list $tree $unit]
+    }
+    set here [location [lindex $ordered end end]]
+    dict unset left $tree
+  }
+  return $sequence
+}
+
 # Chains
-# Every chain begins and ends on core_clk flops, so that scan_in and scan_out are timed against core_clk in both modes.
-# Trees of other clocks are dealt out by size and sit in the middle of their chains.
-set core_sequence {}
+# Every chain begins and ends on core_clk flops, so that scan_in and scan_out are timed against core_clk in
+# both modes. The core_clk trees follow one another and are cut into the eight chains. The receive and APB
+# trees (about 5% of the flops) go together into the middle of one host chain, so that each adds one lockup latch.
+set core_trees {}
 set other_trees {}
 foreach tree [lsort [dict keys $trees]] {
-  set ordered [order_by_location [dict get $trees $tree]]
   if {[dict get $domains $tree] eq "core_clk"} {
-    lappend core_sequence {*}$ordered
+    lappend core_trees $tree
   } else {
-    lappend other_trees [list [llength [join $ordered]] $tree $ordered]
+    lappend other_trees $tree
   }
 }
+if {![llength $core_trees]} { error "no scan flop is clocked from core_clk" }
+set scan_in_box [lindex [[lindex [[$block findBTerm scan_in\[0\]] getBPins] 0] getBoxes] 0]
+set start [list [$scan_in_box xMin] [$scan_in_box yMin]]
+set core_sequence [sequence_trees $core_trees $start]
+set other_sequence {}
+set other_flops 0
+if {[llength $other_trees]} {
+  set other_sequence [sequence_trees $other_trees [location [lindex $core_sequence end end 0]]]
+  foreach item $other_sequence {
+    incr other_flops [llength [lindex $item 1]]
+  }
+}
+
+# Lengths in flops, a lockup latch not counted, with the total dealt out evenly. A synchronizer pair that
+# falls on a cut moves the cut by one flop.
 set flop_total [llength [join [join [dict values $trees]]]]
-set chain_length [expr {int(ceil($flop_total / double($scan_chains)))}]
-
-set middles [lrepeat $scan_chains {}]
-set loads [lrepeat $scan_chains 0]
-foreach item [lsort -integer -decreasing -index 0 $other_trees] {
-  lassign $item size tree ordered
-  set lightest 0
-  for {set i 1} {$i < $scan_chains} {incr i} {
-    if {[lindex $loads $i] < [lindex $loads $lightest]} { set lightest $i }
-  }
-  lset middles $lightest [concat [lindex $middles $lightest] $ordered]
-  lset loads $lightest [expr {[lindex $loads $lightest] + $size}]
-}
-
-set chains {}
-set next 0
+set lengths {}
 for {set i 0} {$i < $scan_chains} {incr i} {
-  set wanted [expr {$i == $scan_chains - 1 ? 1 << 30 : $chain_length - [lindex $loads $i]}]
-  set core_part {}
-  set count 0
-  while {$count < $wanted && $next < [llength $core_sequence]} {
-    set unit [lindex $core_sequence $next]
-    lappend core_part $unit
-    incr count [llength $unit]
-    incr next
-  }
-  if {[llength $core_part] < 2} { error "chain $i gets fewer than two core_clk units" }
-  set half [expr {[llength $core_part] / 2}]
-  lappend chains [concat [lrange $core_part 0 [expr {$half - 1}]] [lindex $middles $i] [lrange $core_part $half end]]
+  lappend lengths [expr {$flop_total / $scan_chains + ($i < $flop_total % $scan_chains)}]
 }
+
+proc tree_changes {sequence} {
+  set changes 0
+  for {set k 1} {$k < [llength $sequence]} {incr k} {
+    if {[lindex $sequence $k 0] ne [lindex $sequence $k-1 0]} { incr changes }
+  }
+  return $changes
+}
+
+# Each chain in turn is tried as the host, and the one with the fewest lockup latches, then the shortest
+# wire into and out of the other trees, is kept.
+set best ""
+for {set host 0} {$host < $scan_chains} {incr host} {
+  set parts {}
+  set next 0
+  set target 0
+  set taken 0
+  for {set i 0} {$i < $scan_chains} {incr i} {
+    incr target [expr {[lindex $lengths $i] - ($i == $host ? $other_flops : 0)}]
+    set part {}
+    while {$next < [llength $core_sequence]} {
+      set size [llength [lindex $core_sequence $next 1]]
+      if {$i < $scan_chains - 1 && $taken + $size > $target} break
+      lappend part [lindex $core_sequence $next]
+      incr taken $size
+      incr next
+    }
+    lappend parts $part
+  }
+
+  # The host's core part is split where it passes from one tree to the next, if it does, else in the middle.
+  set part [lindex $parts $host]
+  if {[llength $part] < 2} continue
+  set middle [expr {[llength $part] / 2}]
+  set split $middle
+  set boundary 0
+  for {set k 1} {$k < [llength $part]} {incr k} {
+    if {[lindex $part $k 0] eq [lindex $part $k-1 0]} continue
+    if {!$boundary || abs($k - $middle) < abs($split - $middle)} {
+      set split $k
+      set boundary 1
+    }
+  }
+  if {[llength $other_sequence]} {
+    lset parts $host [concat [lrange $part 0 $split-1] $other_sequence [lrange $part $split end]]
+  }
+
+  set lockups 0
+  foreach chain $parts {
+    incr lockups [tree_changes $chain]
+  }
+  set wire 0
+  if {[llength $other_sequence]} {
+    set wire [expr {[distance [location [lindex $part $split-1 1 end]] [location [lindex $other_sequence 0 1 0]]] +
+                    [distance [location [lindex $other_sequence end 1 end]] [location [lindex $part $split 1 0]]]}]
+  }
+  if {$best eq "" || $lockups < [lindex $best 0] || ($lockups == [lindex $best 0] && $wire < [lindex $best 1])} {
+    set best [list $lockups $wire $host $parts]
+  }
+}
+if {$best eq ""} { error "no chain can host the [llength $other_trees] trees of other clocks" }
+lassign $best planned_lockups host_wire host chains
+set chains [lmap part $chains {lmap item $part {lindex $item 1}}]
 
 # Stitching
 set scan_enable [port_net scan_en]
@@ -192,11 +280,14 @@ proc output_net {inst pin} {
 }
 
 set report [open $report_dir/scan_chains.txt w]
+set chain_ends {}
+set chain_lengths {}
 for {set i 0} {$i < $scan_chains} {incr i} {
   set previous_net [port_net scan_in\[$i\]]
   set previous_tree ""
   set previous_inst ""
   set flops 0
+  set chain_lockups 0
   set trees_seen {}
   foreach unit [lindex $chains $i] {
     foreach flop $unit {
@@ -214,6 +305,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
         [$lockup findITerm RESET_B] connect [output_net $tie L_HI]
         set previous_net [output_net $lockup Q]
         incr lockup_count
+        incr chain_lockups
       }
       [$flop findITerm SCD] connect $previous_net
       [$flop findITerm SCE] connect $scan_enable
@@ -244,12 +336,31 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm X] connect $out_net
 
+  # Ends
+  set first_inst [lindex $chains $i 0 0]
+  set first_tree [[[$first_inst findITerm CLK] getNet] getName]
   set last [$previous_inst getName]
   if {[string match *sync*.u_stage1 $last]} { error "chain $i ends on the synchronizer stage $last" }
+  foreach end [list $first_tree $previous_tree] {
+    if {[dict get $domains $end] ne "core_clk"} { error "chain $i begins or ends on tree $end of [dict get $domains $end]" }
+  }
   puts $report [format "chain %d: %d flops, %d trees, first %s, last %s" $i $flops [llength $trees_seen] \
-    [[lindex $chains $i 0 0] getName] $last]
+    [$first_inst getName] $last]
+  lappend chain_ends [format "chain %d: %d lockup latches, first on %s (%s), last on %s (%s)" $i $chain_lockups \
+    $first_tree [dict get $domains $first_tree] $previous_tree [dict get $domains $previous_tree]]
+  lappend chain_lengths $flops
 }
+if {$lockup_count != $planned_lockups} { error "$lockup_count lockup latches stitched, $planned_lockups planned" }
+
+# Summary
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
 puts $report "lockup latches $lockup_count"
+puts $report [format "lengths %s, spread %d flops (%.2f%% of the longest), lockup latches not counted" \
+  $chain_lengths [expr {$longest - $shortest}] [expr {100.0 * ($longest - $shortest) / $longest}]]
+puts $report [format "trees of other clocks in chain %d: %d flops, %.0f um of wire into and out of them" \
+  $host $other_flops [expr {$host_wire / double($dbu)}]]
+puts $report [join $chain_ends \n]
 foreach tree [lsort [dict keys $trees]] {
   puts $report [format "tree %s: clock %s, %d flops" $tree [dict get $domains $tree] [llength [join [dict get $trees $tree]]]]
 }

@@ -49,16 +49,23 @@ rule "ECO: antenna diodes (eco_ANTENNA_)" {^eco_ANTENNA_[0-9]+$} {sg13g2_antenna
 rule "flops: lockup latches" {^scan_lockup_[0-9]+_[0-9]+$} {sg13g2_dllrq_1}
 
 # Clock trees
-# clkbuf_ and clkload are the tree builder's own prefixes. clock_gate_root, clock_free_root, clock_split, clock_relay and
-# clock_delay are given in flow/cts.tcl, and the clock gates and clock muxes are the wrappers' u_cell.
+# clkbuf_ and clkload are the tree builder's own prefixes. clock_gate_root, clock_free_root, clock_split, clock_relay,
+# clock_delay, rx_root and rx_leaf are given in flow/cts.tcl, and the clock gates and clock muxes are the wrappers' u_cell.
 rule "clock tree: tree builder buffers (clkbuf_)" {^clkbuf_} $buffers
 rule "clock tree: tree builder dummy loads (clkload)" {^clkload[0-9]+$} {sg13g2_buf_* sg13g2_inv_*}
 rule "clock tree: root and trunk buffers (clock_*_root)" {^clock_(gate|free)_root[0-9]*$} $buffers
 rule "clock tree: fanout split buffers (clock_split)" {^clock_split[0-9]+$} $buffers
 rule "clock tree: far-leaf relay buffers (clock_relay)" {^clock_relay[0-9]+$} $buffers
+rule "clock tree: receive tree root and leaf buffers (rx_root, rx_leaf)" {^rx_(root|leaf)_(up|dn[1-3])_[0-9]+$} $buffers
 rule "clock tree: clock gates" {\.u_cell$} {sg13g2_slgcp_1 sg13g2_lgcp_1}
 rule "clock tree: clock muxes" {^u_clk_mux_\w+\.u_cell$} {sg13g2_mux2_*}
 rule "clock tree: skew-balance delay cells (clock_delay)" {^clock_delay[0-9]+$} $delay_cells
+
+# Spare cells (flow/spares.tcl)
+# Each of the 32 groups holds the same mix and its own tie cells, named spare_<group>_<cell>_<index>.
+rule "spare" {^spare_[0-9]+_(flop|clock_gate|leaf_buffer|buffer|mux2|nand2|nor2|inv|xor2|a21oi|o21ai|tielo|tiehi)_[0-9]+$} \
+  {sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_buf_16 sg13g2_buf_2 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1
+    sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_tielo sg13g2_tiehi}
 
 # Hold repair, at the tree, in shift mode, at global route and in the ECO
 rule "hold cells (hold)" {^hold[0-9]+$} $delay_cells

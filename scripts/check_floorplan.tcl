@@ -40,19 +40,39 @@ proc added_later {name} {
   return 0
 }
 
+# The outline was fixed at RTL freeze from the planned 0.52. Release 1.1's hub link change came after the
+# freeze and adds about one point of logic on the same outline, so the planned cells are now held to 0.53.
+set planned_target 0.53
+
+# Spare cells are counted apart, in their groups, and must all be fixed.
+set spare_groups_planned 32
 set planned 0.0
 set placed 0.0
+set spare_area 0.0
+set spare_count 0
+set spare_loose 0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set placed [expr {$placed + $area}]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    dict incr spare_groups $group
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { incr spare_loose }
+    continue
+  }
   if {![added_later [$inst getName]]} { set planned [expr {$planned + $area}] }
 }
 set planned_utilization [expr {$planned / $core_area}]
-result utilization [expr {abs($planned_utilization - $utilization) <= $utilization_tolerance}] \
-  [format "%.3f of the core at the floorplan (target %.2f +- %.2f), %.3f as placed" \
-    $planned_utilization $utilization $utilization_tolerance [expr {$placed / $core_area}]]
+result utilization [expr {abs($planned_utilization - $planned_target) <= $utilization_tolerance}] \
+  [format "%.3f of the core at the floorplan (target %.2f +- %.2f, outline from %.2f), %.3f as placed" \
+    $planned_utilization $planned_target $utilization_tolerance $utilization [expr {$placed / $core_area}]]
+result spare_cells [expr {[dict size $spare_groups] == $spare_groups_planned && !$spare_loose}] \
+  [format "%d spare cells in %d groups (planned %d), %.3f of the core, %d not fixed" \
+    $spare_count [dict size $spare_groups] $spare_groups_planned [expr {$spare_area / $core_area}] $spare_loose]
 
 # Macros
 proc macro {wrapper} {
@@ -241,40 +261,80 @@ proc chain_step {net} {
   return ""
 }
 
+# Spare flops are on no chain and are counted apart.
 set scan_masters [dict values $scan_flops]
 set plain 0
 set scan_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {$master ni $scan_masters && $master ni [dict keys $scan_flops]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {$master in $scan_masters} { incr scan_total }
   if {$master in [dict keys $scan_flops]} { incr plain }
 }
-result scan_flops [expr {$plain == 0 && $scan_total > 0}] "$scan_total scan flops, $plain flip-flops without scan"
+result scan_flops [expr {$plain == 0 && $scan_total > 0}] \
+  "$scan_total scan flops, $plain flip-flops without scan, $spare_flops spare flops apart"
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Functional clock of a flop: back through buffers and clock gates, and through a test clock mux on its A0 input
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "undriven [$net getName]" }
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_buf_* { set net [[$cell findITerm A] getNet] }
+      sg13g2_slgcp_* { set net [[$cell findITerm CLK] getNet] }
+      sg13g2_mux2_* { set net [[$cell findITerm A0] getNet] }
+      default { return [$cell getName] }
+    }
+  }
+  return unconnected
+}
 
 set chained [dict create]
 set complete 0
 set chain_lengths {}
 set bad_ends {}
+set end_clocks {}
 for {set i 0} {$i < $scan_chains} {incr i} {
   set bterm [$block findBTerm scan_in\[$i\]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
   set element [chain_step [$bterm getNet]]
   set length 0
+  set first ""
   set last ""
   while {$element ne "" && ![string match scan_out* $element]} {
     if {[dict exists $chained [$element getName]]} { set element ""; break }
     dict set chained [$element getName] 1
     if {[[$element getMaster] getName] in $scan_masters} {
       incr length
-      set last [$element getName]
+      if {$first eq ""} { set first $element }
+      set last $element
     }
     set output [[$element findITerm Q] getNet]
     if {$output eq "NULL"} { set element ""; break }
     set element [chain_step $output]
   }
-  if {$element eq "scan_out\[$i\]"} {
+  if {$element eq "scan_out\[$i\]" && $last ne ""} {
     incr complete
-    if {[string match *sync*.u_stage1 $last]} { lappend bad_ends "$i ($last)" }
+    if {[string match *sync*.u_stage1 [$last getName]]} { lappend bad_ends "$i ([$last getName])" }
+    foreach end [list $first $last] {
+      set clock [clock_source $end]
+      if {$clock ne "core_clk"} { lappend end_clocks "$i ([$end getName] on $clock)" }
+    }
   }
   lappend chain_lengths $length
 }
@@ -282,6 +342,17 @@ set flops_chained [tcl::mathop::+ 0 {*}$chain_lengths]
 result scan_chains [expr {$complete == $scan_chains && $flops_chained == $scan_total}] \
   "$complete of $scan_chains chains run from scan_in to scan_out, lengths $chain_lengths, $flops_chained of $scan_total scan flops chained"
 result scan_chain_ends [expr {![llength $bad_ends]}] "chains ending on a synchronizer's first stage: [llength $bad_ends] $bad_ends"
+result scan_end_clocks [expr {$complete == $scan_chains && ![llength $end_clocks]}] \
+  "chain ends off core_clk: [llength $end_clocks] [lrange $end_clocks 0 3]"
+
+# Balance
+# The tester's shift time follows the longest chain, so the eight lengths (flops only, lockup latches not
+# counted) must lie within 1% of the shortest.
+set longest [tcl::mathfunc::max 0 {*}$chain_lengths]
+set shortest [tcl::mathfunc::min $longest {*}$chain_lengths]
+result scan_balance [expr {[llength $chain_lengths] == $scan_chains && $shortest > 0 && $longest - $shortest <= 0.01 * $shortest}] \
+  [format "lengths %d to %d flops, spread %d against %.1f allowed" $shortest $longest [expr {$longest - $shortest}] \
+    [expr {0.01 * $shortest}]]
 
 # Lockup latch loads
 # The functional mode's exceptions from the lockup latches rest on each latch driving only scan inputs

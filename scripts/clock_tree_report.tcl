@@ -175,16 +175,10 @@ if {!$estimated} {
   note "NOTE $corner: $unannotated drivers without parasitics and $partly partly annotated, none of them on a clock tree"
 }
 
-# Session-only edit of the loaded design, for fault cases
-# It comes after the parasitics check, since the nets that it adds have no SPEF.
-if {[info exists ::env(CLOCK_TREE_EDIT)]} {
-  eval $::env(CLOCK_TREE_EDIT)
-  if {$estimated} { estimate_parasitics -placement }
-}
-
 # Sinks of each tree
 # Every register, latch and SRAM clock pin must be reached by exactly one clock. Clock gates are not
-# registers to OpenSTA, and their trees count with their clock.
+# registers to OpenSTA, and their trees count with their clock. Spare flops (spare_*) have their clock pin tied
+# and are no sink.
 set reached [dict create]
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -193,8 +187,13 @@ foreach clock [all_clocks] {
 }
 set sinks [dict create]
 set problems {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[string match spare_* $name]} {
+    incr spare_pins
+    continue
+  }
   set clocks [expr {[dict exists $reached $name] ? [dict get $reached $name] : {}}]
   if {[llength $clocks] != 1} {
     lappend problems "$name reached by [llength $clocks] clocks ($clocks)"
@@ -207,6 +206,7 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend sinks [lindex $clocks 0] [list $name $arrival]
 }
+note "NOTE spare flop clock pins left out: $spare_pins"
 if {[llength $problems]} {
   verdict 0 "$corner: [llength $problems] clock pins cannot be given to one tree, first [lrange $problems 0 4]"
   finish
@@ -239,6 +239,86 @@ dict for {clock limit} $limits {
   lassign $limit insertion_limit skew_limit
   verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit}] \
     [format "%s (limits %.2f and %.2f ns), %s" $text $insertion_limit $skew_limit $places]
+}
+
+# Receive tree stages
+# Each receive tree is walked back from its latest EB sink (behind the root gate) and from its latest
+# ungated sink to the port. Every cell on the way is named with its delay and that of the wire that it
+# drives, so the report shows what sets the insertion. A cell that the walk cannot follow fails the report.
+proc clock_input {cell} {
+  set ref [get_property $cell ref_name]
+  if {[string match sg13g2_*lgcp_* $ref]} { return CLK }
+  if {[string match sg13g2_mux2_* $ref]} { return A0 }
+  if {[string match sg13g2_buf_* $ref] || [string match sg13g2_dlygate* $ref]} { return A }
+  return ""
+}
+
+proc stage_kind {cell ref} {
+  set name [get_full_name $cell]
+  if {[string match sg13g2_*lgcp_* $ref]} { return "root gate" }
+  if {[string match sg13g2_mux2_* $ref]} { return "test clock mux" }
+  if {[string match sg13g2_dlygate* $ref] || [string match clock_delay* $name]} { return "delay cell" }
+  return buffer
+}
+
+# Stages from the port to one sink as {kind cell ref delay}, with the port buffer and the leaf named
+proc clock_stages {sink} {
+  set stages {}
+  set pin [get_pins $sink]
+  set arrival [get_property $pin arrival_max_rise]
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set input [clock_input $cell]
+    if {$input eq ""} { error "no clock input known on [get_full_name $cell] ([get_property $cell ref_name])" }
+    set input_pin [get_pins [get_full_name $cell]/$input]
+    set input_arrival [get_property $input_pin arrival_max_rise]
+    set ref [get_property $cell ref_name]
+    lappend stages [list [stage_kind $cell $ref] [get_full_name $cell] $ref [expr {$arrival - $input_arrival}]]
+    set pin $input_pin
+    set arrival $input_arrival
+  }
+  set stages [lreverse $stages]
+  if {[llength $stages] < 3 || [lindex $stages 0 0] ne "buffer" || [lindex $stages 1 0] ne "test clock mux"} {
+    error "$sink is not reached through a port buffer and the test clock mux"
+  }
+  lset stages 0 0 "port buffer"
+  if {[lindex $stages end 0] eq "buffer"} { lset stages end 0 leaf }
+  return [list $arrival $stages]
+}
+
+foreach clock {up_rx_clk dn1_rx_clk dn2_rx_clk dn3_rx_clk} {
+  if {![dict exists $sinks $clock]} continue
+  set paths [dict create]
+  set branch_delays [dict create]
+  if {[catch {
+    foreach sink [lsort -real -index 1 [dict get $sinks $clock]] {
+      lassign [clock_stages [lindex $sink 0]] port_arrival stages
+      set branch [expr {[lsearch -index 0 $stages "root gate"] >= 0 ? "EB" : "ungated"}]
+      dict set paths $branch [list [lindex $sink 0] [lindex $sink 1] $port_arrival $stages]
+      if {$branch eq "ungated"} {
+        foreach stage $stages {
+          if {[lindex $stage 0] eq "delay cell"} { dict set branch_delays [lindex $stage 1] [lindex $stage 2] }
+        }
+      }
+    }
+  } message]} {
+    verdict 0 "$clock $corner: stages not found, $message"
+    continue
+  }
+  foreach branch {EB ungated} {
+    if {![dict exists $paths $branch]} {
+      verdict 0 "$clock $corner: no $branch sink"
+      continue
+    }
+    lassign [dict get $paths $branch] sink arrival port_arrival stages
+    set text [lmap stage $stages {format "%s %s (%s) %.3f" {*}$stage}]
+    note [format "NOTE %s %s: %s path to %s, %.3f ns: port %.3f, %s" $clock $corner $branch $sink $arrival \
+      $port_arrival [join $text {, }]]
+  }
+  note [format "NOTE %s %s: %d delay cells on the ungated branch (%s)" $clock $corner [dict size $branch_delays] \
+    [join [lsort -unique [dict values $branch_delays]] {, }]]
 }
 
 finish

@@ -48,6 +48,8 @@ proc successors {net} {
 
 # Chains
 set chains {}
+set lengths {}
+set on_chain [dict create]
 set flop_count 0
 set lockup_count 0
 for {set i 0} {$i < $scan_chains} {incr i} {
@@ -67,13 +69,24 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     }
     set name [$object getName]
     if {[dict exists $seen $name]} { error "chain $i returns to $name" }
+    if {[string match spare_* $name]} { error "chain $i runs through the spare flop $name" }
     dict set seen $name 1
+    dict set on_chain $name $i
     lappend elements [list $name $in $out]
     if {$in eq "D"} { incr lockup_count } else { incr flop_count }
     set net [[$object findITerm $out] getNet]
   }
   lappend chains [list $start $stop $elements]
+  lappend lengths [expr {[llength $elements] - [llength [lsearch -all -index 1 $elements D]]}]
 }
+
+# Every scan flop but the spares is on a chain.
+set unchained {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $flop_masters || [string match spare_* [$inst getName]]} continue
+  if {![dict exists $on_chain [$inst getName]]} { lappend unchained [$inst getName] }
+}
+if {[llength $unchained]} { error "[llength $unchained] scan flops on no chain, first [lindex $unchained 0]" }
 
 # Scan DEF
 set file [open $output w]
@@ -102,4 +115,4 @@ puts $file "END SCANCHAINS"
 puts $file ""
 puts $file "END DESIGN"
 close $file
-puts "scan chains: [llength $chains], flops $flop_count, lockup latches $lockup_count"
+puts "scan chains: [llength $chains], flops $flop_count (lengths $lengths), lockup latches $lockup_count"

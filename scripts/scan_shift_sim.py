@@ -2,7 +2,7 @@
 """Scan shift simulation of the placed or routed gate netlist.
 
 Traces each scan chain in the netlist from scan_in[i] through SCD pins, lockup latches, buffers and inverters to
-scan_out[i], checks that every scan flop is on one chain (and, where the stitching report is given, that each
+scan_out[i], checks that every scan flop but the spares (spare_*) is on one chain (and, where the stitching report is given, that each
 chain has the length and the end flops that the report names), and then shifts a walking 1, a walking 0, 0101,
 0011 and a pseudo-random word through all chains at once in Verilator, with test_mode and scan_en at 1, the
 resets held inactive and core_clk at the shift period. Every scan_out bit is compared, cycle by cycle, with the
@@ -350,7 +350,10 @@ def main():
     for chain in chains:
         for flop in chain["flops"]:
             on_chain[flop].append(chain["chain"])
-    scan_flops = [name for name, (cell, _) in netlist.insts.items() if is_scan_flop(cell)]
+    # Spare flops have their clock and scan inputs tied, so they belong on no chain.
+    spares = [name for name, (cell, _) in netlist.insts.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    scan_flops = [name for name, (cell, _) in netlist.insts.items()
+                  if is_scan_flop(cell) and not name.startswith("spare_")]
     enable_nets = forward_nets(netlist, args.scan_enable)
     orphans = [name for name in scan_flops if name not in on_chain]
     twice = [name for name, where in on_chain.items() if len(where) > 1]
@@ -365,12 +368,16 @@ def main():
             elif chain["flops"][0] != first or chain["flops"][-1] != last:
                 chain["problem"] = (f"runs from {chain['flops'][0]} to {chain['flops'][-1]}, the stitching report "
                                     f"has {first} to {last}")
-    print(f"scan flops {len(scan_flops)}, on chains {len(on_chain)}, lockup latches on chains "
-          f"{sum(len(c['latches']) for c in chains)}")
+    lengths = [len(chain["flops"]) for chain in chains if chain["traced"]]
+    print(f"scan flops {len(scan_flops)} and {len(spares)} spare, on chains {len(on_chain)}, lockup latches on chains "
+          f"{sum(len(c['latches']) for c in chains)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
     if expected:
         print(f"lengths and end flops checked against {args.stitch_report}")
     if orphans:
         problems.append(f"{len(orphans)} scan flops on no chain: {', '.join(orphans[:5])}")
+    spares_on_chain = [name for name in spares if name in on_chain]
+    if spares_on_chain:
+        problems.append(f"{len(spares_on_chain)} spare flops on a chain: {', '.join(spares_on_chain[:5])}")
     if twice:
         problems.append(f"{len(twice)} scan flops on more than one chain: {', '.join(twice[:5])}")
     if no_enable:

@@ -163,12 +163,18 @@ foreach chain $chains {
 }
 
 # Every scan flop and lockup latch of the netlist on exactly one chain
+# Spare flops (spare_*) are on no chain, and are counted apart.
 set left_out {}
 set twice {}
 set scan_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $flop_masters && $master ne $lockup_cell} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr scan_total
   set count [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : 0}]
   if {$count == 0} { lappend left_out [$inst getName] }
@@ -177,6 +183,6 @@ foreach inst [$block getInsts] {
 set passed [expr {![llength $unparsed] && $declared == [llength $chains] && [llength $chains] == $scan_chains
   && ![llength $broken] && ![llength $left_out] && ![llength $twice]}]
 result scan_def $passed "[llength $chains] chains (SCANCHAINS $declared, planned $scan_chains), $flop_count flops and\
- $lockup_count lockup latches of $scan_total scan cells in the netlist; [llength $broken] broken [lrange $broken 0 2],\
+ $lockup_count lockup latches of $scan_total scan cells in the netlist, $spare_flops spare flops apart; [llength $broken] broken [lrange $broken 0 2],\
  [llength $left_out] left out [lrange $left_out 0 2], [llength $twice] listed twice, [llength $unparsed] unparsed lines [lrange $unparsed 0 2]"
 finish

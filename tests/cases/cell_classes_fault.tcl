@@ -14,7 +14,7 @@ set x [expr {([$core xMin] + [$core xMax]) / 2}]
 set y [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # Faults: a buffer under a name that no step of the flow gives, and a gate under the hold prefix
-set planted {spare_buffer_0 sg13g2_buf_2 hold99999 sg13g2_nand2_1}
+set planted {loose_buffer_0 sg13g2_buf_2 hold99999 sg13g2_nand2_1}
 dict for {name master} $planted {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 """Fault case of the scan shift simulation: copies of the netlist with one chain broken must each fail.
 
-Three copies, each with one change in one chain, each run through scripts/scan_shift_sim.py:
+Four copies, each with one change in one chain, each run through scripts/scan_shift_sim.py:
   swap    the SCD inputs of two adjacent flops in the middle of a chain are exchanged: the first of them then
           shifts into itself and drops out of the chain (caught by the structure: a flop on no chain, and a
           chain one flop shorter than the stitching report)
   tie     one SCD is tied low: the chain no longer reaches its scan_out (caught by the trace)
   enable  one chain flop's SCE is tied low, so that it takes its functional input during shift; the chain
           still traces, and only the simulation can see it
+  spare   a chain flop in the middle of a chain is renamed spare_*, as if a spare flop had been stitched in;
+          every chain still shifts, and only the rule that spare flops stay off the chains can see it
 Each case passes when the check exits non-zero, ends with SCAN SHIFT FAIL and reports FAIL for the broken chain,
 and, for the enable case, puts that down to mismatches; every other chain must pass in the tie and enable
-cases. Prints SCAN SHIFT FAULT TEST PASS when all three are caught.
+cases. The spare case passes when the check fails on the spare flop with every chain shifting correctly.
+Prints SCAN SHIFT FAULT TEST PASS when all four are caught.
 """
 
 import argparse
@@ -24,7 +27,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import scan_shift_sim as sim  # noqa: E402
 
 # case: (chain, what must show in the broken chain's line)
-CASES = {"swap": (2, None), "tie": (5, "ends after"), "enable": (7, "mismatch")}
+CASES = {"swap": (2, None), "tie": (5, "ends after"), "enable": (7, "mismatch"), "spare": (4, None)}
 
 
 def edit(text, instance, pin, value):
@@ -39,6 +42,14 @@ def edit(text, instance, pin, value):
             raise SystemExit(f"{instance} has {len(found)} connections of {pin}")
         body = pattern.sub(lambda _: f".{pin}({value})", body)
         return text[:match.start(3)] + body + text[match.end(3):]
+    raise SystemExit(f"no instance {instance} in the netlist")
+
+
+def rename(text, instance, name):
+    """The netlist with one instance renamed; the instance must exist."""
+    for match in sim.STATEMENT.finditer(text):
+        if sim.plain(match.group(2)) == instance:
+            return text[:match.start(2)] + name + " " + text[match.end(2):]
     raise SystemExit(f"no instance {instance} in the netlist")
 
 
@@ -81,9 +92,12 @@ def main():
         elif case == "tie":
             faulty = edit(text, second, "SCD", "1'b0")
             what = f"SCD of {second} tied low"
-        else:
+        elif case == "enable":
             faulty = edit(text, second, "SCE", "1'b0")
             what = f"SCE of {second} tied low"
+        else:
+            faulty = rename(text, second, "spare_fault_flop")
+            what = f"{second} renamed spare_fault_flop"
         folder = work / case
         folder.mkdir(parents=True, exist_ok=True)
         copy = folder / "netlist.v"
@@ -99,9 +113,14 @@ def main():
                                                                      output, re.M)}
         target = lines.get(chain_index, "")
         others_pass = all("PASS" in line for index, line in lines.items() if index != chain_index)
-        caught = (status != 0 and "\nSCAN SHIFT FAIL" in output and "FAIL" in target
-                  and (reason_wanted is None or reason_wanted in target)
-                  and (case == "swap" or others_pass) and len(lines) == 8)
+        if case == "spare":
+            caught = (status != 0 and "\nSCAN SHIFT FAIL" in output and "spare flops on a chain" in output
+                      and all("PASS" in line for line in lines.values()) and len(lines) == 8)
+            target = next((line for line in output.splitlines() if "spare flops on a chain" in line), target)
+        else:
+            caught = (status != 0 and "\nSCAN SHIFT FAIL" in output and "FAIL" in target
+                      and (reason_wanted is None or reason_wanted in target)
+                      and (case == "swap" or others_pass) and len(lines) == 8)
         if caught:
             print(f"caught {case} on chain {chain_index} ({what}): {target.strip()}")
         else:
