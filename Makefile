@@ -147,7 +147,7 @@ ci:
 
 .PHONY: ci-flow
 ci-flow: eco-frozen-cases ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
-  latency-report latency-report-fault
+  latency-report latency-report-fault gate-idle gate-idle-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
 ci-sources: THREADS := 8
@@ -181,7 +181,8 @@ $(REPORTS)/placed.png: $(PNR)/4_place.odb flow/layout_image.tcl flow/layout_imag
 # own, since sign-off refuses to record in a release run. Every step runs even when an earlier one fails, and the
 # target fails if any did. Releases 1.0 and 1.1 are built by make signoff at commit fbc29b2.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-OWN_CHECKS := check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault scan-shift scan-shift-fault \
+OWN_CHECKS := check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault gate-idle gate-idle-fault \
+  scan-shift scan-shift-fault \
   clock-report clock-report-fault latency-report latency-report-fault workload-activity power-report power-report-fault \
   cell-classes cell-classes-fault check-views check-views-fault scan-enable-report scan-enable-fault spare-report \
   spare-report-fault footprint footprint-fault flow-timing

@@ -122,7 +122,7 @@ scheme = "reset"
 from = ["u_rx_up.u_rx_reset_sync.u_stage2", "u_rx_dn1.u_rx_reset_sync.u_stage2", "u_rx_dn2.u_rx_reset_sync.u_stage2", "u_rx_dn3.u_rx_reset_sync.u_stage2"]
 reason = "a receive domain's reset state is released into the core domain through its own reset_sync"
 
-# The kit's density rules, on the metal fill of flow/finish.tcl and the Activ fill of flow/fill_front_end.py
+# The kit's density rules, on the metal fill of flow/finish.tcl and the metal and Activ fill of flow/fill_gds.py
 [decks]
 density = true
 
@@ -172,6 +172,14 @@ name = "four_state_reset_dropped"
 build = "make four-state-fault && cp build/checks/four_state_fault/hub_link/rtl/hub_link.v rtl/hub_link.v"
 command = "make four-state"
 says = "unknown hc_out_valid:"
+
+# A clock gate held open in the workload's idle window changes no port, so the planted fault is a unit's busy
+# term stuck at 1 in the RTL that the check compiles.
+[[fault]]
+name = "gate_idle_tt3_busy"
+build = "make gate-idle-fault && cp build/checks/gate_idle_fault/tt3_busy/rtl/hub_repeater_tt.v rtl/hub_repeater_tt.v"
+command = "make gate-idle"
+says = "FAIL u_cg_tt3"
 
 # The latency report judges the bench's run logs, which exist only after make latency-report.
 [[fault]]
