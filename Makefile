@@ -147,7 +147,7 @@ ci:
 
 .PHONY: ci-flow
 ci-flow: eco-frozen-cases ci-early check-floorplan check-floorplan-fault gray-bus gray-bus-fault four-state four-state-fault \
-  latency-report latency-report-fault gate-idle gate-idle-fault
+  latency-report latency-report-fault gate-idle gate-idle-fault fill-fault
 
 # The bench, coverage and mutants repeat simulations, so they take more threads than the flow; their results do not depend on the count.
 ci-sources: THREADS := 8
@@ -185,7 +185,7 @@ OWN_CHECKS := check-floorplan check-floorplan-fault gray-bus gray-bus-fault four
   scan-shift scan-shift-fault \
   clock-report clock-report-fault latency-report latency-report-fault workload-activity power-report power-report-fault \
   cell-classes cell-classes-fault check-views check-views-fault scan-enable-report scan-enable-fault spare-report \
-  spare-report-fault footprint footprint-fault flow-timing
+  spare-report-fault footprint footprint-fault fill-fault flow-timing
 signoff: gds views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; start=$$(date +%s); \

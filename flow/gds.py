@@ -55,6 +55,17 @@ def main():
     top = merged.create_cell(args.top)
     top.copy_tree(layout.cell(args.top))
 
+    # Metal fill from the DEF's FILLS comes in a cell of its own, and is drawn flat in the top cell,
+    # which sign-off takes as the only place for shapes that the database lacks.
+    fill_name = args.top + "_DEF_FILL"
+    if not merged.has_cell(fill_name):
+        sys.exit(f"no {fill_name} cell, so the DEF carries no metal fill")
+    for instance in list(top.each_inst()):
+        if instance.cell.name == fill_name:
+            instance.flatten()
+    merged.delete_cell(merged.cell(fill_name).cell_index())
+    print(f"metal fill drawn flat in {args.top}")
+
     errors = 0
     for cell in merged.each_cell():
         if cell.is_empty() and not ALLOWED_EMPTY.match(cell.name):

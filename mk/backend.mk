@@ -24,9 +24,9 @@ $(BACKEND_STAMPS)/route: $(BACKEND_PNR)/5_cts.odb flow/route.tcl $(BACKEND_SDC) 
 	$(update-stamp)
 $(BACKEND_STAMPS)/eco: $(BACKEND_PNR)/6_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
-$(BACKEND_STAMPS)/finish: $(BACKEND_PNR)/6_eco.odb flow/finish.tcl $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
+$(BACKEND_STAMPS)/finish: $(BACKEND_PNR)/6_eco.odb flow/finish.tcl flow/fill_rules.json $(BACKEND_SDC) $(BACKEND_COMMON) FORCE
 	$(update-stamp)
-$(BACKEND_STAMPS)/gds: $(BACKEND_PNR)/7_final.def flow/gds.py FORCE
+$(BACKEND_STAMPS)/gds: $(BACKEND_PNR)/7_final.def flow/gds.py flow/fill_gds.py FORCE
 	$(update-stamp)
 
 # Clock tree and timing repair
@@ -64,9 +64,11 @@ $(BACKEND_PNR)/7_final.odb: $(BACKEND_STAMPS)/finish
 
 gds: $(BACKEND_PNR)/7_final.gds
 $(BACKEND_PNR)/7_final.gds: $(BACKEND_STAMPS)/gds
-	timeout 1800 $(PYTHON_EXE) flow/gds.py --def $(BACKEND_PNR)/7_final.def --top hub_repeater_tt --out $@ \
+	timeout 1800 $(PYTHON_EXE) flow/gds.py --def $(BACKEND_PNR)/7_final.def --top hub_repeater_tt --out $(BACKEND_PNR)/7_streamed.gds \
 	  > $(BACKEND_PNR)/7_gds.log 2>&1 || { tail -20 $(BACKEND_PNR)/7_gds.log; exit 1; }
-	@tail -2 $(BACKEND_PNR)/7_gds.log
+	timeout 1800 $(PYTHON_EXE) flow/fill_gds.py --gds $(BACKEND_PNR)/7_streamed.gds --top hub_repeater_tt --out $@ \
+	  >> $(BACKEND_PNR)/7_gds.log 2>&1 || { tail -20 $(BACKEND_PNR)/7_gds.log; rm -f $@; exit 1; }
+	@tail -6 $(BACKEND_PNR)/7_gds.log
 
 # The flow's timing beside sign-off's
 # The routed stage before the ECO and the final one, each in both modes from its own extraction, and the sign-off
