@@ -225,12 +225,13 @@ scripts. The runs that answer them are recorded in runs/.
      - Serious
      - Partly fixed
      - Four survivors are now caught (TT2's bulk table, dn2's read threshold, hc_out_valid held
-       by ready, the FS receiver's resynchronization). Five remain and are listed with their
-       reasons in runs/verification_3.rst. Three are clock-gate enable terms, which change no
-       port, and sign-off's bench check refuses references inside the design. The allocation
-       turn and TT1's late result cannot be reached at the ports, by reading of the RTL, which
-       is not a proof.
-     - verification-3 (the mutant run with the same draw)
+       by ready, the FS receiver's resynchronization). Five remain in sign-off's count. Three are
+       clock-gate enable terms, which change no port, and sign-off's bench may not reach inside
+       the design; since release 2.0 our own make gate-idle catches all three (each gate open
+       all 15,000 idle cycles against its allowance). The bulk buffer's allocation turn only
+       decides between requests in one cycle, which never meet, so the order is free and the
+       interface says so. TT1's late case loads a toggle that both paths reload before use.
+     - verification-3 and verification-5 (the mutant run with the same draw); make gate-idle-fault
    * - C4
      - Global route put Metal2 and Metal3 at 53% and Metal4 and Metal5 at 15 to 17%.
      - Suggestion
@@ -286,10 +287,18 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
        insertion cancels in the write-pointer rule, so it buys nothing and costs hold cells and
        setup on all 32 receive inputs.
      - Suggestion
-     - Open
-     - For the next full layout run: cut the receive trees' insertion to what they need. An ECO
-       keeps the clock tree, so release 1.1 leaves it as it is.
-     - None yet. Release 1.1's slack table shows the same path.
+     - Fixed in release 2.0
+     - The insertion came from the tree builder's two buffers between the test clock mux and the
+       EB gate, a split level it added below the gate's root buffer, and seven delay cells that
+       matched the ungated branch to the 98th percentile. The gate now takes the mux output, the
+       sinks hang on leaves of at most 8 below one or two root buffers, and the ungated branch is
+       matched within 0.2 ns (two delay cells). The single-strength gate driving two root buffers
+       keeps the EB path above the planned 0.9 ns.
+     - Run release-2.0-dev, routed and extracted, slow corner: the latest EB sinks at 1.131 to
+       1.202 ns (1.44 to 1.71 ns in release 1.0), 51 delay cells on the P_rx_* inputs at the clock
+       tree stage (71), sign-off func setup +0.299 ns (release 1.0 +0.124 ns) with the worst path
+       no longer a receive input. Slow-corner hold on the receive inputs fell to +0.093 ns
+       (release 1.1 +0.106 ns), which stays listed.
    * - D3
      - scan_en is held constant in both modes and not timed. Its buffer tree had been measured on
        release-2's layout only, and the tester rule rests on that figure.
@@ -309,7 +318,8 @@ picture, the constraints, the sign-off configuration and the clock tree stage.
      - Release 1.1 is an all-layer ECO with every release 1.0 cell locked. Spare cells are left
        to the next full layout change.
      - eco-trial and eco-5 moved no release 1.0 cell (the round's own count); on eco-5 sign-off's
-       frozen check passed on placement with cells_moved 0, against the goal of 0.
+       frozen check passed on placement with cells_moved 0, against the goal of 0. Release 2.0
+       carries 32 spare groups (G2 to G5), so its next ECO can be metal-only.
 
 Review of the release 1.1 plan
 ------------------------------
@@ -407,3 +417,113 @@ test=hub_link (eco/bench.patch).
      - The model's rejected alternatives IN_DISCARD false and CONTROLLER_ANSWERS_LATEST false. The
        bench case with a stale response in buffer 1 when a SETUP arrives, and frames begun one edge
        before and on the edge of the SETUP's last byte.
+
+Review of release 1.1
+---------------------
+
+These findings came from the records of runs eco-5, release-1.1-signoff-2 and release-4, the ECO
+configuration and the release 1.1 layout picture. No flow was run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - The ECO put its 212 registers on scan chain 0 (1,019 flops against 807), so every pattern
+       costs 26% more shift cycles than release 1.0.
+     - Minor
+     - Fixed in release 2.0
+     - The chains are cut from one placement-ordered sequence of the core_clk trees into eight of
+       equal length, with the receive and APB trees in one host chain. The floorplan check holds
+       the lengths within 1% and both ends of every chain on core_clk.
+     - Run release-2.0-dev: 834, 834 and six of 833 flops, 17 lockup latches (25 before), make
+       scan-shift with 0 mismatches; the floorplan check's fault case with 20 flops moved between
+       chains.
+   * - F2
+     - The Gray bus fault case moved a cell, but the routed check reads the extracted SPEF, which
+       the move does not change; it was then planted at the placer's estimate, so the routed
+       check's own read path was never shown to fail.
+     - Minor
+     - Fixed
+     - The Gray bus, clock tree and scan enable fault cases scale one net's resistance and
+       capacitance in copies of the routed stage's SPEF, which the plain checks read, and the
+       [[fault]] entries plant those copies.
+     - Each fault case on release 1.0's layout (Gray spread 0.082 to 2.235 ns, dn2_rx_clk skew
+       0.101 to 1.545 ns, scan_en margin 11.283 to -33.027 ns); sign-off's faults check in the
+       release run.
+   * - F3
+     - Release 1.1's func setup fell from +0.124 to +0.068 ns, and no record named the new worst
+       path or its stages.
+     - Minor
+     - Fixed
+     - Each release record names the worst path of each mode and corner with its stages.
+     - The release 2.0 record (runs/release_5.rst).
+
+Review of the release 2.0 plan
+------------------------------
+
+These findings came from working cases through the plan for release 2.0 and sign-off's notes on
+spares, fill and density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 9 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - The kit's KLayout fill fills only inside a seal ring, so it draws nothing on a block, and
+       the density rules fail. Metal5 carries little but the grid's straps over the SRAMs, and
+       every free site holds a filler cell.
+     - Serious
+     - Fixed
+     - Metal fill with density_fill on the routed database, with the kit's filler spacings and a
+       2 um shape. In the GDS, Activ fill outside the rows with the cell outlines kept out, and
+       Metal2 and Metal3 packed into the room that density_fill's grid leaves (the core margin
+       and the slots between wires), which took them from about 29% to 35%.
+     - Sign-off drc with decks.density in the release run; the fill step's time in its log
+       (about 7 minutes); make fill-fault.
+   * - G2
+     - Spare cells made dont_touch stop the tree builder on a spare flop, the clock tree stage's
+       gate handling divides by a spare gate's zero loads, and the floorplan check, scan
+       stitching and the shift simulation fail on a scan flop off a chain.
+     - Serious
+     - Fixed
+     - Spares are created after global placement and scan stitching; spare flops are not
+       dont_touch; every script that walks flops, gates or scan cells leaves spare_* out by name.
+     - Run release-2.0-dev: the clock tree stage, the floorplan check (64 spare flops apart) and
+       make scan-shift with the spares in.
+   * - G3
+     - The floorplan check held utilization to 0.52 +- 0.01 and counted every instance, so it read
+       about 0.534 with release 1.1's logic and the spares.
+     - Serious
+     - Fixed
+     - The check holds the post-freeze planned figure, 0.53 +- 0.01, on the unchanged outline,
+       and counts the spare cells apart.
+     - CI's floorplan check: 0.528 planned, spares 0.005.
+   * - G4
+     - Clock leaves, reset and scan_en nets are at Liberty's fanout limit of 8, so a metal-only
+       ECO that hangs a spare flop on a nearby leaf breaks the electrical check.
+     - Serious
+     - Fixed
+     - Each group carries a leaf-type buffer and two buffers to drive from a parent net with a
+       free load. make spare-report finds, for every group, the nearest clock tree, reset and
+       scan_en net with a free load, and fails when a group has none.
+     - make spare-report on the release 2.0 layout, and its fault case.
+   * - G5
+     - A 300 um pitch gives about 21 groups between the macro rows, not 32.
+     - Minor
+     - Fixed
+     - An 8 by 4 grid at a pitch of about 237 by 209 um.
+     - make spare-report (32 groups).
+

@@ -100,8 +100,8 @@ Test
 
 The block has full scan, with eight chains on scan_in[7:0] and scan_out[7:0], no compression and
 no memory BIST. Every flop is a scan flop (sg13g2_sdfrbpq and sg13g2_sdfrbp), and
-the chains are stitched by location after global placement. The figures below are from run
-release-3, from the flow's stitching report and the scan shift simulation of the final netlist.
+the chains are stitched by clock tree and location after global placement. The figures below are
+release 2.0's, from the flow's stitching report (run release-2.0-dev).
 
 .. list-table::
    :header-rows: 1
@@ -115,56 +115,59 @@ release-3, from the flow's stitching report and the scan shift simulation of the
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 807
-     - 3
+     - 834
+     - 2
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 807
-     - 6
+     - 834
+     - 0
    * - 2
      - scan_in[2]
      - scan_out[2]
-     - 807
-     - 2
+     - 833
+     - 1
    * - 3
      - scan_in[3]
      - scan_out[3]
-     - 807
-     - 3
+     - 833
+     - 12
    * - 4
      - scan_in[4]
      - scan_out[4]
-     - 807
-     - 2
+     - 833
+     - 0
    * - 5
      - scan_in[5]
      - scan_out[5]
-     - 807
-     - 3
+     - 833
+     - 1
    * - 6
      - scan_in[6]
      - scan_out[6]
-     - 807
-     - 3
+     - 833
+     - 0
    * - 7
      - scan_in[7]
      - scan_out[7]
-     - 805
-     - 3
+     - 833
+     - 1
    * - Total
      -
      -
-     - 6,454
-     - 25
+     - 6,666
+     - 17
 
-A load therefore takes 807 shift cycles, 32.3 us at 25 MHz. Every chain begins and ends on
-core_clk flops, and flops of the receive and APB trees sit in the middle of chains. Wherever a
-chain passes from one clock tree to another, a lockup latch (sg13g2_dllrq_1) follows the last flop
-of the first tree. It is open while that flop's clock is low and holds the bit through the high
-phase, so skew between the two trees cannot cause a shift-through. The latches add no shift
-cycle. A synchronizer's two stages always sit next to each other in a chain, and no chain ends on
-a first stage. The scan chain description (see Hand-off views) gives the order of every chain.
+A load therefore takes 834 shift cycles, 33.4 us at 25 MHz. Release 1.1 needed 1,019, because its
+ECO had put 212 new flops on chain 0, so patterns for release 1.0 or 1.1 do not fit release 2.0 and
+must be generated again from its scan chain description. Every chain begins and ends on core_clk
+flops. The 314 flops of the receive and APB trees all sit in the middle of chain 3, which is why it
+holds 12 of the 17 lockup latches. Wherever a chain passes from one clock tree to another, a lockup
+latch (sg13g2_dllrq_1) follows the last flop of the first tree. It is open while that flop's clock
+is low and holds the bit through the high phase, so skew between the two trees cannot cause a
+shift-through. The latches add no shift cycle. A synchronizer's two stages always sit next to each other in a chain, and no chain ends on
+a first stage. The spare flops (see Spare cells) are on no chain. The scan chain description (see
+Hand-off views) gives the order of every chain.
 
 Protocol
 ~~~~~~~~
@@ -254,9 +257,9 @@ them. ATPG should see a single capture clock.
      - Trees, all fed from core_clk in test
      - Scan flops
    * - core_clk
-     - The ungated tree (272), stream_clk (36), codec_clk (290), link_clk (484), regs_clk (78)
+     - The ungated tree (272), stream_clk (36), codec_clk (290), link_clk (696), regs_clk (78)
        and the three TT gates (1,660 each)
-     - 6,140
+     - 6,352
    * - up_rx_clk, dn1_rx_clk to dn3_rx_clk
      - The ungated branch (5) and the EB gate (61) of each port, behind its clock_mux
      - 4 x 66
@@ -277,7 +280,9 @@ The chains were checked in release-3 by ``make scan-shift``. It traces each chai
 netlist from scan_in to scan_out and then shifts a walking 1, a walking 0, 0101, 0011 and a
 pseudo-random stream through all eight chains at once (5,002 cycles, Verilator, zero delay, the
 kit's cell functions). Every chain had the length and end flops of the stitching report, and there
-were 0 mismatches. Capture and ATPG patterns were not simulated.
+were 0 mismatches. Capture and ATPG patterns were not simulated. On release 2.0's final netlist
+(run release-2.0-dev) every chain again had the stitching report's length and ends, with 0
+mismatches.
 
 SRAMs
 -----
@@ -363,6 +368,23 @@ chip.
      - The SRAMs' NWell and Metal1 shapes reach their edges
    * - 20 um between the macro rows and the nearest signal pin
      - Pin access beside the macros
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 800 spare cells for metal-only ECOs, in 32 groups of 25 on an 8 x 4 grid between
+the macro rows (a pitch of 237.4 um across and 209.4 um up). Each group holds two scan flops
+(sg13g2_sdfrbpq_1), a clock gate (sg13g2_slgcp_1), a clock leaf buffer (sg13g2_buf_16), two buf_2,
+two mux2, three nand2, three nor2, two inverters, an xor2, an a21oi and an o21ai, with their own five
+tielo and one tiehi. Every input is tied, so the spare flops are held in reset and no spare output
+toggles. The cells are fixed and named spare_<group>_<cell>_<index>. They appear in the netlist like
+any other cell, and they are on no scan chain and no clock tree.
+
+Every clock leaf, reset net and scan_en net in the block already drives Liberty's limit of 8 loads.
+An ECO that uses a spare flop therefore clocks it from its group's leaf buffer, whose input goes to a
+parent net of the clock tree with a free load, and gives it reset and scan_en through the group's
+buf_2 in the same way. make spare-report lists, for each group, the nearest such clock tree, reset and
+scan_en net and its distance.
 
 Supply
 ~~~~~~
@@ -542,13 +564,42 @@ protects the chip's wire.
 Fill
 ~~~~
 
-The block carries filler cells in every free site (sg13g2_fill, 95,054 instances in release-3) and
-no decap cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) when
-they were placed. It carries no metal fill and no active or poly fill. DRC in release-3 ran the
-kit's 862 KLayout rules without the density rules and found no violation, so density was not
-checked. The chip must add fill over the block and check density on the whole chip. Fill changes
-the coupling capacitance, which the block's SPEF and Liberty do not include. DRC and LVS treat the
-SRAMs as black boxes, whose insides are the kit's.
+The block carries filler cells in every free site (sg13g2_fill, 93,423 in release 2.0) and no decap
+cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) where they were
+placed. Release 2.0 also carries its own fill, so the chip needs to add none over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Layer
+     - Where
+     - Spacing
+   * - Metal1 to Metal5
+     - Over the core, in the room between wires, drawn on the routed database. Metal2 and Metal3 get
+       more shapes in the GDS, in the slots between wires and the core margin.
+     - 0.42 um to signal wires and pins (MFil.c), 0.6 um between fillers (MFil.b), at least 0.6 um
+       to the die edge
+   * - TopMetal1, TopMetal2
+     - Over the core, between the supply straps
+     - 4.9 um to other metal, 3.0 um between fillers
+   * - Activ
+     - Outside the rows, in the core margin, the macro halos and the channels
+     - 1.5 um to every cell and SRAM outline and to the die edge
+   * - GatPoly
+     - None beyond the cells and filler cells
+     -
+
+The fill shapes are drawn on datatype 22 of each layer, flat in the top cell. The hand-off SPEF and
+the block's Liberty views leave the fill out, because extraction does not see it, so the coupling
+of the block's wires to the fill is in no figure that we deliver. DRC and LVS treat the SRAMs as
+black boxes, whose insides are the kit's.
+
+The same fill on release 1.0's layout brought Metal2 and Metal3 to 35.4% and 35.1% of the die,
+against the kit's 35% minimum, and sign-off's DRC with the density rules found 0 markers. On
+release 2.0 the release run's sign-off DRC with the density rules gives the verdict, which the
+README's target table records. The chip still checks density over the whole die, with the block in
+it.
 
 Hand-off views
 --------------
@@ -615,9 +666,14 @@ What the chip must provide
   every edge, give P_tx_linestate precedence over packets and bytes, and start the FS/LS EOP right
   after the last valid bit of a byte port packet.
 * A hub controller that takes each hc_out frame promptly. While buffer 0 holds a frame, the hub
-  answers NAK to the next SETUP or OUT to its address, and USB does not allow a NAK to a SETUP.
-  The link passes the token's PID and not the data PID. It keeps the OUT data toggle itself, so a
-  packet that the host resends after a lost ACK reaches the controller once.
+  answers NAK to the next OUT to its address. Every good SETUP to endpoint 0 is answered ACK and
+  reaches hc_out in order with the OUT frames acknowledged for its transfer. The link passes the
+  token's PID and not the data PID. It keeps the OUT data toggle itself, so a packet that the host
+  resends after a lost ACK reaches the controller once.
+* A hub controller that answers only the latest SETUP that it has taken from hc_out. An endpoint 0
+  frame that it began on hc_in before it took that SETUP's last byte is discarded, and an IN to
+  endpoint 0 gets NAK until the answer is there. The section Hub controller link of `Ports and
+  registers <interface.rst>`_ gives these rules in full.
 * A hub controller that sends one IN frame at a time. The link has one IN buffer for all
   endpoints, and an IN to another endpoint gets NAK until that frame has been sent.
 * The hub controller writes HUB_CTRL.hub_address over APB once the status stage of SET_ADDRESS
@@ -629,29 +685,50 @@ What the chip must provide
 * Horizontal TopMetal2 straps that join the block's supply straps at its east and west edges, with
   the chip's own drop up to them within its share of the IR budget.
 * A diode or an antenna check of its own on every wire that ends at a block input pin.
-* Metal, active and poly fill over the block, and the density check of the whole chip.
+* The density check of the whole chip, with the block's own fill in it (see Fill).
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is an ECO of release 1.0's layout (Specification, Hub controller link in release 1.1;
-run eco-5 in runs/eco_2.rst). For the chip it changes the following, and nothing else.
+Release 2.0 is a new layout of the block, built from synthesis with release 1.1's function in the
+RTL. Ports, pins, pin order, outline, LEF footprint, clocks, modes, SDC and port budgets are release
+1.1's, and the hub link behaves as in release 1.1 (see What the chip must provide). make footprint
+compares the abstract LEF and the pin map with release 1.1's. For the chip the following changes.
 
-* Hub controller link. Every good SETUP to the hub's endpoint 0 is answered ACK and reaches hc_out
-  in order with the OUT frames acknowledged for its transfer; the item above about the NAK to a
-  SETUP holds for release 1.0 only. The controller must answer only the latest SETUP that it has
-  taken from hc_out: an endpoint 0 frame that it began on hc_in before it took that SETUP's last
-  byte is discarded, and an IN to endpoint 0 gets NAK until the answer is there. The
-  section Hub controller link of Ports and registers gives the release 1.1 rules in full.
-* Ports, pins, pin order, outline, LEF and port budgets are release 1.0's. Sign-off's frozen check
-  compares the pins, their order and the outline with release 1.0's database, and the port
-  budgets are the same SDC. The views are in handoff/release_1_1.
-* Scan. The 212 new registers join chain 0, which grows from 807 to 1,019 flops; the other seven
-  chains are unchanged. A load therefore takes 1,019 shift cycles, 40.8 us at 25 MHz, and a
-  tester's patterns for release 1.0 do not fit release 1.1. The scan chain description in
-  handoff/release_1_1 gives the new order. make scan-shift passes on all eight chains (release 1.1
-  layout).
-* Clocks. core_clk reaches its sinks at 1.943 to 2.442 ns at the slow corner (release 1.0: 1.940
-  to 2.438 ns); the receive and APB trees are unchanged.
-* Power. make power-report on the release 1.1 layout gives 4.761 mW idle against 37.851 mW in the
-  workload's load window at the typical corner, 12.6% (release 1.0: 4.754 and 37.738 mW).
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Spare cells
+     - None
+     - 800 in 32 groups, for metal-only ECOs (see Spare cells)
+   * - Fill
+     - None, the chip had to add it
+     - Metal, TopMetal and Activ fill drawn in the block (see Fill)
+   * - Density
+     - Not checked in the block
+     - Checked by sign-off's DRC with the kit's density rules
+   * - Shift cycles per load (longest chain)
+     - 1,019, 40.8 us at 25 MHz
+     - 834, 33.4 us at 25 MHz, all chains within one flop (see Test)
+   * - Receive tree insertion to the latest sink, slow corner
+     - 1.44 to 1.71 ns
+     - 1.13 to 1.20 ns
+   * - core_clk insertion, slow corner
+     - 1.943 to 2.442 ns
+     - 2.069 to 2.455 ns
+   * - Func setup and hold slack, slow and fast corners
+     - setup +0.068 ns; hold +0.106, +0.066, +0.032 ns (slow, typical, fast)
+     - setup +0.299 ns; hold +0.093, +0.063, +0.038 ns
+   * - Shift setup and hold slack
+     - setup +3.132 ns; hold +0.123, +0.066, +0.032 ns
+     - setup +2.991 ns; hold +0.140, +0.077, +0.013 ns
+   * - Power, idle and load window, typical corner
+     - 4.761 and 37.851 mW
+     - 4.684 and 37.739 mW
+
+Patterns made for release 1.0 or 1.1 do not fit release 2.0, because every chain was stitched again.
+The views in handoff/ are release 2.0's, and release 1.1's stay in handoff/release_1_1.

@@ -1,11 +1,66 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of hub_repeater_tt is the block's next full layout, built
+from synthesis with release 1.1's SETUP handling in the RTL (Specification, Hub controller link),
+and it behaves as release 1.1 at every port and register. Pins, pin order, outline, clocks, modes,
+constraints and limits are release 1.1's. Its release run, ``make signoff`` from a clean checkout,
+is recorded in runs/README.rst.
+
+What is done
+~~~~~~~~~~~~
+
+* rtl/, tb/ and model/ are release 1.0's with release 1.1's hub link and bench patches applied and
+  nothing else (USB 2.0 specification, sections 8.4.6.4 and 8.5.3; design review E1 to E7); the
+  files equal release 1.1's patched copy. The patches and release 1.1's targets have left HEAD,
+  and the ECO round's scripts stay for the next ECO on release 2.0's database.
+* Spare cells (D4, G2 to G5): 32 groups of 25 cells, 800 in all, on an 8 by 4 grid between the
+  macro rows, fixed, with their own tie cells; make spare-report finds a free clock, reset and
+  scan_en load within 240 um of every group.
+* Receive trees (D2): the latest EB sink at 1.13 to 1.20 ns at the slow corner (1.44 to 1.71 ns),
+  51 delay cells on the P_rx_* inputs (71), func setup +0.299 ns with the worst path no longer a
+  receive input.
+* Scan (F1): eight chains of 833 and 834 flops, 17 lockup latches, both ends of every chain on
+  core_clk, held by the floorplan check.
+* Fill (G1): metal fill by density_fill on the routed database, and Activ, Metal2 and Metal3 fill
+  in the GDS; sign-off runs the kit's density rules (decks.density).
+* Fault cases plant where the plain check reads (F2): the Gray bus, clock tree and scan enable
+  cases in the routed stage's SPEF. New checks with their fault cases: make spare-report, make
+  footprint (abstract LEF and pin map equal to release 1.1's), make gate-idle (every clock gate
+  closed in the workload's idle window, which catches the three clock-gate enable mutants that
+  sign-off's bench cannot see) and make fill-fault.
+* Each run record names the worst path of each mode and corner (F3, runs/release_2_0_dev.rst).
+
+What is open
+~~~~~~~~~~~~
+
+* Hold below release 1.1's figures at three mode and corner pairs, all above sign-off's zero: func
+  slow +0.093 ns (+0.106) and typical +0.063 ns (+0.066) on a receive input, and shift fast
+  +0.013 ns (+0.032) on an APB output, which the routed-stage repair (func mode only) does not
+  see. Shift setup +2.991 ns (+3.132), a reset input bounded at 4.0 ns.
+* The receive trees stay above the planned 0.9 ns: the single-strength clock gate with a test
+  enable and its root buffer take about 0.55 ns.
+* Sign-off's mutant check keeps five survivors (90% and 90% caught): three clock-gate enable terms
+  that make gate-idle catches, the bulk buffer's allocation turn, whose order is free because
+  requests never meet, and TT1's late case, a toggle that both paths load again before use.
+* No memory test of the SRAMs through the block.
+* The Metal2 and Metal3 densities stand about one point over the kit's 35% minimum; a routing
+  change on those layers needs the density count again.
+
+The hand-off set of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the set into build/views, and ``make handoff`` copies the small text views
+into handoff/. The LEF and the pin map are byte for byte release 1.1's.
+
 Release 1.1
 -----------
 
 Release 1.1 of hub_repeater_tt is commit fbc29b2. It accepts every good SETUP to endpoint 0
-(Specification, Hub controller link in release 1.1) and is built as an ECO on release 1.0's routed
+(Specification, Hub controller link) and is built as an ECO on release 1.0's routed
 database, so that release 1.0's sources and scripts stay as they are and ``make`` still rebuilds
 release 1.0. ``make signoff`` ran once, uninterrupted, in a clean checkout of fbc29b2 (run
 release-4, runs/release_4.rst, 3 h 14 min): it rebuilt release 1.0, ran its scripts and its
@@ -23,7 +78,7 @@ What is done
 * The rules are in the specification and the interface notes, beside release 1.0's. The Murphi
   model of the SETUP slots (``make model``) passes at three SETUPs and two OUTs and shows each of
   ten rejected alternatives failing, two slots and E1's and E7's faults among them.
-* eco/hub_link.patch (212 flops: three 8-byte SETUP slots and their control) and eco/bench.patch.
+* eco/hub_link.patch at fbc29b2 (212 flops: three 8-byte SETUP slots and their control) and eco/bench.patch.
   The twelve bench runs pass on the patched RTL, and the new cases in test=hub_link fail on
   release 1.0's RTL. The ECO configuration's source checks (lock, design, bench, coverage,
   mutants) pass on the patched copy in CI (run verification-4).
@@ -36,7 +91,7 @@ What is done
 * Our scripts on the release 1.1 layout (``make eco-checks``): every script and its fault case passes: Gray bus, four-state, scan shift on all eight chains
   (chain 0 1,019 flops), clock report (core_clk skew 0.500 ns), latency, workload activity, power
   (12.6% idle), cell classes, view check and scan-enable report (margin 10.974 ns).
-* The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml) with the same locked limits,
+* The ECO's sign-off configuration (signoff/hub_repeater_tt_eco.toml at fbc29b2) with the same locked limits,
   the [frozen] table on release 1.0's 7_final.odb, [[rebuilt]] entries for handoff/release_1_1 and
   [[fault]] entries for our scripts on the ECO's layout.
 * make scan-enable-report measures the scan_en tree on each layout (D3). With it and its fault

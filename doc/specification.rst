@@ -776,13 +776,23 @@ root of each receive tree and of the APB tree selects core_clk, every clock_gate
 through its test enable, and every reset_sync output is held inactive by test_mode. Every flop then
 runs from the core_clk pin at 25 MHz.
 
-The scan chains are stitched by location after global placement, on scan_in[7:0] and scan_out[7:0].
-In placed-2 there are eight chains of 806 to 809 cells, which hold the 6,445 flops and 25 lockup
-latches. Every chain begins and ends on core_clk flops, so that scan_in and scan_out are timed
-against core_clk in both modes. Flops of the other trees sit in the middle of the chains, and a
-lockup latch is placed wherever a chain crosses from one tree to another. A synchronizer's two
-stages stay together, so no chain ends on a first stage, because that flop must drive only its
-second stage and keep the whole cycle to settle.
+The scan chains are stitched by clock tree and location after global placement, on scan_in[7:0] and
+scan_out[7:0]. The core_clk trees are taken one after another, each in a serpentine over 20 um
+strips and each entered from the end nearest the last, and that one sequence is cut into eight
+chains of equal length. Every chain therefore begins and ends on core_clk flops, so scan_in and
+scan_out are timed against core_clk in both modes. The receive and APB trees hold only 314 flops, and
+they all go into the middle of one host chain. The flow tries each chain as the host and keeps the
+one with the fewest lockup latches. A lockup latch is placed wherever a chain crosses from one tree
+to another. A synchronizer's two stages stay together, so no chain ends on a first stage, because
+that flop must drive only its second stage and keep the whole cycle to settle. A pair that falls on
+a cut moves the cut by one flop.
+
+In release 2.0 the eight chains hold 834, 834, 833, 833, 833, 833, 833 and 833 flops (6,666), with 17
+lockup latches, and chain 3 hosts the receive and APB trees with 12 of the latches (run
+release-2.0-dev). A load is 834 shift cycles. Release 1.0 had chains of 806 to 809 cells with 25
+latches, and release 1.1's ECO had put its 212 new flops on chain 0, which grew to 1,019. The
+floorplan check holds the chain lengths within 1% of each other and both ends of every chain on
+core_clk.
 
 In the functional mode the constraints bound every path from a lockup latch like a crossing, with
 no hold check, and some of those paths end on a flop of the latch's own clock. They carry nothing
@@ -950,6 +960,40 @@ had 32,949 cells (after ABC's 12,710 buffers were removed), of them 6,454 flip-f
    * - Die, with 20.16 um east and west and 22.68 um north and south for the ring
      - 1,939.68 x 1,311.66 um
 
+Release 1.1's hub link change reached the RTL after the freeze, and the spare cells came with
+release 2.0, so release 2.0 is placed on the unchanged outline at a slightly higher utilization.
+The same derivation on release 2.0's netlist gives the figures below (run release-2.0-dev). The
+hub link change adds about one point, and the spare cells add another half point on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - RTL freeze
+     - Release 2.0
+   * - Cells, synthesized (flip-flops)
+     - 32,949 (6,454)
+     - 33,562 (6,666)
+   * - Standard cells, synthesized
+     - 628,610 um2
+     - 646,315 um2
+   * - Scan growth
+     - 93,681 um2
+     - 96,758 um2
+   * - Utilization of the fixed core, with the macros
+     - 0.520
+     - 0.528
+   * - Spare cells (800 in 32 groups)
+     - None
+     - 0.005
+
+The floorplan check therefore holds the planned cells to 0.53 +- 0.01 of the core. The planned cells
+are those of the netlist and the macros, without the port, repair, hold and lockup cells that the
+flow adds later. The check counts the spare cells apart, in their groups, and fails when a group is
+missing or a spare cell is not fixed. In run release-2.0-dev it read 0.528 planned and 0.550 as
+placed.
+
 ::
 
    north  [bulk 256x32][TT2 SS][TT1 SS][TT1 CS]          R0, pins face south
@@ -1008,7 +1052,7 @@ Instances
 
 make cell-classes counts the final database's instances by the cell master and the name prefix
 that each flow step gives its cells, and fails on any instance that falls in no class. The figures
-are from run closure-2, whose layout the release run rebuilds.
+are from release 2.0's final database (run release-2.0-dev, which the release run rebuilds).
 
 .. list-table::
    :header-rows: 1
@@ -1018,41 +1062,134 @@ are from run closure-2, whose layout the release run rebuilds.
      - Count
      - Reason
    * - Logic cells
-     - 25,676
+     - 26,077
      - The synthesized function
    * - Scan flops, lockup latches
-     - 6,454, 25
-     - Every register is a scan flop; a latch where a chain changes tree
+     - 6,666, 17
+     - Every register is a scan flop, and a latch sits where a chain changes tree
    * - Clock tree: the builder's buffers and dummy loads
-     - 1,127, 121
+     - 1,091, 130
      - Fanout limit of 8 and the builder's balance
    * - Clock tree: root buffers, split buffers, relays, gates, muxes
-     - 2, 8, 17, 12, 5
+     - 2, 0, 17, 12, 5
      - The trunks, nets over 8 loads, sinks over 250 um from their leaf, the clock gates and the test clock muxes
+   * - Clock tree: receive root and leaf buffers (rx_root, rx_leaf)
+     - 3, 35
+     - The second root buffer of an EB gate with over 64 sinks, and leaves of at most 8 EB sinks
    * - Clock tree: skew-balance delay cells
-     - 305
+     - 307
      - Trees balanced against one another (Clock trees)
    * - Hold cells
-     - 648
-     - 501 of them ahead of SRAM inputs (Hold budgets), the rest mostly on receive and scan paths
+     - 613
+     - Ahead of SRAM inputs (Hold budgets), on the receive inputs and on scan paths
    * - Repair buffers: placement, slew and capacitance, setup
-     - 4,518, 1,359, 1
+     - 4,655, 1,388, 0
      - Timing-driven placement's buffering and the electrical limits
    * - Antenna diodes
-     - 261
+     - 219
      - Placed by antenna repair where the kit's rule needs them
    * - Tie cells
-     - 819
+     - 811
      - Constant inputs, and the lockup latches' resets
    * - Port buffers
      - 207
      - A buffer at every switching port
+   * - Spare cells
+     - 800
+     - Metal-only ECOs (Spare cells below), 608 logic cells and 192 tie cells in 32 groups
    * - SRAMs
      - 7
      -
    * - Placed instances
-     - 41,572
-     - Fill cells (95,054) apart
+     - 43,062
+     - Filler cells apart, 93,423 of them
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 800 spare cells so that a later fix can be made as a metal-only ECO. They stand in
+32 groups of 25 on an 8 x 4 grid between the macro rows, each group at the centre of its grid cell.
+The grid spans the full core width and the band from 237.0 to 1,074.6 um, which is the room between
+the macro rows less the halos and the soft keep-outs in front of the SRAM pins, so the pitch is
+237.4 um across and 209.4 um up (run release-2.0-dev).
+
+Each group holds the cell types that release 1.1's ECO used most, in the design's own types. That
+ECO added 212 scan flops and about 1,900 gates, among them 240 nand2, 222 nor2, 224 inverters, 187
+o21ai, 183 a21oi and 311 nand3 and nand4, which an ECO can build from nand2 and nor2. Its new flops
+needed new clock leaves and 263 new buffers for their reset and scan_en, which a metal-only ECO
+cannot place, so every group carries those too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Cell
+     - Master
+     - Count
+     - Why it is there
+   * - Scan flop
+     - sg13g2_sdfrbpq_1
+     - 2
+     - The design's only flop type
+   * - Clock gate
+     - sg13g2_slgcp_1
+     - 1
+     - Lets an ECO gate new registers. It has the test enable of the design's own gates.
+   * - Leaf buffer
+     - sg13g2_buf_16
+     - 1
+     - Clocks a spare flop. It is the type that drives 888 of the netlist's clock leaves.
+   * - Buffer
+     - sg13g2_buf_2
+     - 2
+     - Reset and scan_en of the spare flops
+   * - mux2
+     - sg13g2_mux2_1
+     - 2
+     - The netlist's most common gate after buf_1 (3,772 of them)
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3, 3
+     - The ECO's most common gates, and nand3 and nand4 built from them
+   * - Inverter
+     - sg13g2_inv_1
+     - 2
+     -
+   * - xor2
+     - sg13g2_xor2_1
+     - 1
+     - The CRC and Gray code logic (857 xor2 and 1,181 xnor2 in the netlist)
+   * - a21oi, o21ai
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1, 1
+     -
+   * - Tie cells
+     - sg13g2_tielo, sg13g2_tiehi
+     - 5, 1
+     - Every input is tied, at most 8 pins on a tie cell
+
+The tiehi drives the nand2 inputs, so that an ECO finds a constant one inside the group. Every other
+input is tied low, which holds the spare flops in reset with their clocks still, and no spare output
+toggles. The outputs are left open. A spare flop is no sink of any clock tree and is on no scan
+chain.
+
+The groups are created by flow/spares.tcl after global placement and scan stitching, placed on
+whole sites around their grid points and fixed, so the clock tree, repair and routing work around
+them. The spare gates are dont_touch, so repair and the sweep leave them alone. The spare flops are
+not, because a dont_touch flop stops the tree builder (ODB-0370). Spare cells are named
+spare_<group>_<cell>_<index>, and every script that counts or walks flops, clock gates or scan cells
+(the clock tree stage, scan stitching, the floorplan check, the shift simulation and the cell
+classes) leaves them out by that name.
+
+A metal-only ECO cannot hang a spare flop on the nearest clock leaf, because every clock leaf, reset
+net and scan_en net already drives 8 loads, which is Liberty's fanout limit. It drives the flop's
+clock from the group's own leaf buffer instead, with that buffer's input on a parent net of the
+clock tree that has a free load. Reset and scan_en reach the flop through the group's two buf_2 in
+the same way. For example, an ECO that adds one register in group 12 connects spare_12_leaf_buffer_0
+to a nearby parent net of the tree that the register belongs to, and uses spare_12_flop_0 with
+spare_12_buffer_0 and spare_12_buffer_1 for its reset and scan_en. make spare-report lists, for each
+group, the nearest clock tree net, reset net and scan_en net that has a free load, with its distance,
+and fails when a group has none.
 
 Power grid
 ~~~~~~~~~~
@@ -1070,6 +1207,146 @@ straps, which are the block's supply pins. The static IR drop budget is 2% of ea
 1.20 V) at the typical corner, for this level alone. The chip's own drop up to these pins adds to
 it, as `Integration <integration.rst>`_ explains. Sign-off's static IR analysis, fed at the
 TopMetal2 pins with the workload's power, gives the drop in the README's target table.
+
+Fill
+~~~~
+
+Every free site in the rows holds a filler cell (sg13g2_fill), and the block has no decap cells,
+because the kit's decap cells broke the Metal1 spacing rule (M1.b) where they were placed. The kit's
+KLayout fill procedures fill only inside a seal ring, which a block does not have, so they draw
+nothing here. We draw the fill in two steps of our own, and sign-off then runs the kit's density
+rules on the result.
+
+The metal fill is drawn on the routed database. flow/finish.tcl runs density_fill with
+flow/fill_rules.json over the core area, on Metal1 to Metal5, TopMetal1 and TopMetal2. The rules
+are the platform's fill.json with a 2 x 2 um shape after the 5 x 2 um one on Metal1 to Metal5, a
+5 x 5 um shape ahead of both on Metal2 and Metal3, and the kit's own filler spacings. With the platform's spacings Metal2 to Metal5 stayed between
+20% and 27%. The fill shapes are part of the final database and stream into the GDS with it. The
+pins at the die edge are outside the core, so they keep their clearance.
+
+The GDS fill is drawn by flow/fill_gds.py on the streamed GDS, flat in the top cell. It adds Activ
+in the room outside the rows (the core margin, the macro halos and the channels), in 6 um tiles with
+a 4.8 um filler, kept 1.5 um from every cell and SRAM outline and from the die edge. Then it packs
+Metal2 and Metal3 into the room that density_fill leaves. density_fill places its shapes on one grid
+for the whole core, so the slots between wires that are off that grid stay empty, and it does not
+fill the core margin. On release 1.0's layout that left Metal2 at 28.9% and Metal3 at 29.9% against
+the kit's 35% minimum. The packing runs 49 passes, one for each rectangle with sides of 2.0 to
+5.0 um in steps of 0.5 um, largest first, each pass on the room that the passes before it left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Layer
+     - To signal wires and pins
+     - Between fillers
+     - Shapes
+   * - Metal1 to Metal5
+     - 0.42 um (MFil.c)
+     - 0.6 um (MFil.b)
+     - 5 x 2 and 2 x 2 um, and on Metal2 and Metal3 also 5 x 5 um and, in the GDS, rectangles with sides of 2.0 to 5.0 um
+   * - TopMetal1, TopMetal2
+     - 4.9 um
+     - 3.0 um
+     - 10 x 5 um and 5 x 10 um
+   * - Activ
+     - 1.5 um to every cell outline
+     - At least 1.2 um
+     - 4.8 um squares
+
+GatPoly comes from the cells and filler cells alone. The GDS fill keeps 0.6 um from the die edge on
+Metal2 and Metal3, so a neighbour's fill at the boundary keeps its spacing too.
+
+Extraction does not see the fill. The flow's SPEF, sign-off's extraction and the hand-off SPEF have
+no fill shapes, so the coupling of signal wires to fill is in no timing figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Release 1.0, no fill
+     - Release 1.0, with this fill
+     - Release 2.0
+   * - Activ
+     -
+     - 35.6%
+     - 35.8%
+   * - GatPoly
+     -
+     - 23.1%
+     - 22.8%
+   * - Metal1
+     -
+     - 43.8%
+     - 43.5%
+   * - Metal2
+     - 14.1%
+     - 35.4%
+     - 36.4%
+   * - Metal3
+     - 18.3%
+     - 35.1%
+     - 35.7%
+   * - Metal4
+     -
+     - 39.7%
+     - 39.3%
+   * - Metal5
+     -
+     - 41.8%
+     - 40.7%
+   * - TopMetal1
+     -
+     - 35.3%
+     - 35.3%
+   * - TopMetal2
+     -
+     - 35.9%
+     - 35.9%
+
+The densities are over the whole die, by our own count on the GDS (KLayout, every drawn and fill
+datatype of the layer merged). Release 2.0's are those of the release layout's routed database with
+this flow's fill. On release 1.0's layout, with the fill before the 5 x 5 um shape, sign-off's DRC
+with the density rules found 0 markers over the kit's 862 rules, 37 of them density rules, and LVS
+passed. On release 2.0's layout that fill left Metal3 at 34.6%, and sign-off failed M3.j (run
+release-2.0-dev); the 5 x 5 um shape on Metal2 and Metal3 was added for it.
+
+On release 2.0's routed database the two steps draw the shapes below. density_fill takes about
+20 s and the GDS fill about 460 s, most of it in the Metal2 and Metal3 packing (about 315 s and
+138 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - density_fill, shapes and area
+     - GDS fill, shapes and area
+   * - Activ
+     -
+     - 3,067, 70,664 um2 (2.78% of the die)
+   * - Metal1
+     - 49,552, 420,424 um2
+     -
+   * - Metal2
+     - 42,842, 402,569 um2
+     - 13,529, 164,426 um2 (6.46% of the die)
+   * - Metal3
+     - 28,625, 313,070 um2
+     - 8,688, 132,025 um2 (5.19% of the die)
+   * - Metal4
+     - 79,023, 647,328 um2
+     -
+   * - Metal5
+     - 85,068, 780,066 um2
+     -
+   * - TopMetal1
+     - 14,526, 726,300 um2
+     -
+   * - TopMetal2
+     - 14,600, 730,000 um2
+     -
 
 Clock trees
 -----------
@@ -1098,12 +1375,81 @@ extra time. It then adds delay cells ahead of the remaining early sinks of each 
 98th percentile of its sinks' arrival, over four passes. A clock net that still drives more than
 eight loads (Liberty's fanout limit) is split by position, and sinks more than 250 um from their
 leaf buffer get a buf_8 of their own, because one such leaf at the west edge took its registers'
-clock slew past sign-off's 150 ps. The receive trees are local to their port, with a short ungated
-branch ahead of the EB gate that carries the line state capture, P_rx_active's registered copy and
-the reset_sync, so that they see every edge between packets (chirp, suspend, resume and a reset
-released on an idle line). That branch gets the same delay cells, so its registers arrive with the
-EB's. The APB tree starts at its clock_mux and has u_apb_gate at its root, with the reset
-synchronizers and the gate's enable logic ahead of the gate.
+clock slew past sign-off's 150 ps. The APB tree starts at its clock_mux and has u_apb_gate at its
+root, with the reset synchronizers and the gate's enable logic ahead of the gate.
+
+The receive trees are local to their port. Each runs from the port buffer through the test clock
+mux to the EB root gate, which sits right on the mux output, then through a root buffer to leaves
+(rx_leaf_<port>_<n>) of at most 8 EB sinks. Where a gate has more than 64 sinks, a second root buffer
+(rx_root_<port>_1) takes part of the leaves. A short ungated branch from the mux carries the line
+state capture, P_rx_active's registered copy and the reset_sync, so that they see every edge
+between packets (chirp, suspend, resume and a reset released on an idle line). The skew balance
+lifts that branch only to within 0.2 ns of the EB sinks (rx_allowance in flow/cts.tcl), which takes
+two delay cells on each port. A receive clock is asynchronous to every other clock and its
+insertion cancels in the write pointer rule, so any delay above it buys nothing and costs hold
+delay cells on the 32 P_rx_* inputs.
+
+In releases 1.0 and 1.1 the builder gave each mux output a tree of its own, which put the EB gate
+two buffers below the mux, and it hung the gate's sinks on leaves of about four, so the root buffer
+drove 16 leaves and the fanout split added a level below it. The 98th-percentile balance then put 5 to 7 delay cells on each
+ungated branch. Release 2.0's clock tree stage moves the gate back onto the mux output, removes the
+two buffers above it and the split level below, and groups the sinks again at eight a leaf. The
+latest EB sink moved as follows (routed and extracted, slow corner), and the delay cells on the
+P_rx_* inputs fell from 71 to 51 at the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - Release 1.0 (ns)
+     - Release 2.0 (ns)
+   * - up
+     - 1.441
+     - 1.131
+   * - dn1
+     - 1.445
+     - 1.161
+   * - dn2
+     - 1.511
+     - 1.174
+   * - dn3
+     - 1.595 (ungated branch 1.709)
+     - 1.202
+
+This is still above the planned 0.9 ns, and the stages show why. On the path to the latest EB sink
+they take the following (make clock-report, routed and extracted, slow corner, run
+release-2.0-dev).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Stage
+     - Cell
+     - Delay (ns)
+   * - Port pin to port buffer
+     - wire
+     - 0.03 to 0.05
+   * - Port buffer
+     - sg13g2_buf_16
+     - 0.11 to 0.13
+   * - Test clock mux
+     - sg13g2_mux2_2
+     - 0.26 to 0.32
+   * - EB root gate
+     - sg13g2_slgcp_1
+     - 0.32 to 0.38
+   * - Root buffer
+     - sg13g2_buf_16
+     - 0.23 to 0.24
+   * - Leaf
+     - sg13g2_buf_16
+     - 0.13 to 0.15
+
+The gate and the root buffer together take about 0.55 ns. The kit has its clock gate with a test
+enable (sg13g2_slgcp_1) in one strength only, and that gate drives the wire from the mux to one or
+two root buffers spread over the EB. The insertion stays well inside the 2.7 ns limit.
 
 .. list-table::
    :header-rows: 1

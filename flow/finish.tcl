@@ -14,7 +14,9 @@ global_connect
 # density_fill fills the core area only, so the pins at the die edge keep their clearance.
 # Our rules are the platform's fill.json with a 2 x 2 um shape after the 5 x 2 one and the kit's own
 # filler spacings (MFil.b 0.6 um between fillers, MFil.c 0.42 um to metal). With the platform's 1.2 and
-# 1.0 um, Metal2 to Metal5 stayed between 20 and 27% against the 35% minimum.
+# 1.0 um, Metal2 to Metal5 stayed between 20 and 27% against the 35% minimum. Metal2 and Metal3 try a
+# 5 x 5 um shape first, which packs open room more densely: without it release 2.0's Metal3 ended at
+# 34.6% after the GDS fill, and sign-off's M3.j failed.
 set fill_start [clock milliseconds]
 density_fill -rules flow/fill_rules.json
 puts [format "Metal fill: %.1f s" [expr {([clock milliseconds] - $fill_start) / 1000.0}]]

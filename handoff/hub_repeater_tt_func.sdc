@@ -30,100 +30,100 @@ create_clock -name apb_pclk -period 20.0000 [get_ports {apb_pclk}]
 set_clock_uncertainty -setup 0.6000 apb_pclk
 set_clock_uncertainty -hold 0.0500 apb_pclk
 set_propagated_clock [get_clocks {apb_pclk}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[0]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[10]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[11]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[1]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[2]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[3]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[4]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[5]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[6]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[7]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[8]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[9]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_penable}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_penable}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_psel}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_psel}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[0]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[10]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[11]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[12]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[13]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[14]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[15]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[16]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[17]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[18]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[19]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[1]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[20]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[21]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[22]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[23]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[24]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[25]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[26]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[27]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[28]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[29]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[2]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[30]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[31]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[3]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[4]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[5]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[6]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[7]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[8]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[9]}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwrite}]
-set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pwrite}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.1000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pwrite}]
 set_input_delay 0.1000 -clock [get_clocks {dn1_rx_clk}] -min -add_delay [get_ports {dn1_rx_active}]
 set_input_delay 4.2000 -clock [get_clocks {dn1_rx_clk}] -max -add_delay [get_ports {dn1_rx_active}]
 set_input_delay 0.1000 -clock [get_clocks {dn1_rx_clk}] -min -add_delay [get_ports {dn1_rx_data[0]}]
@@ -226,74 +226,74 @@ set_input_delay 0.1000 -clock [get_clocks {up_rx_clk}] -min -add_delay [get_port
 set_input_delay 4.2000 -clock [get_clocks {up_rx_clk}] -max -add_delay [get_ports {up_rx_linestate[1]}]
 set_input_delay 0.1000 -clock [get_clocks {up_rx_clk}] -min -add_delay [get_ports {up_rx_valid}]
 set_input_delay 4.2000 -clock [get_clocks {up_rx_clk}] -max -add_delay [get_ports {up_rx_valid}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[0]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[10]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[11]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[12]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[13]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[14]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[15]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[16]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[17]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[18]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[19]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[1]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[20]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[21]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[22]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[23]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[24]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[25]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[26]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[27]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[28]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[29]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[2]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[30]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[31]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[3]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[4]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[5]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[6]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[7]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[8]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[9]}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pready}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pslverr}]
-set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {scan_lockup_4_15/GATE_N}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {apb_pclk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 9.0000 -clock [get_clocks {apb_pclk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.apb_prdata[11]$_DFF_PN0_/CLK}] [get_ports {apb_pslverr}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {dn1_tx_data[0]}]
 set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {dn1_tx_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {dn1_tx_data[1]}]
@@ -738,29 +738,21 @@ set_max_delay -ignore_clock_latency\
            [get_ports {up_rx_rst_n}]\
            [get_cells {scan_lockup_0_0}]\
            [get_cells {scan_lockup_0_1}]\
-           [get_cells {scan_lockup_0_2}]\
-           [get_cells {scan_lockup_1_3}]\
-           [get_cells {scan_lockup_1_4}]\
-           [get_cells {scan_lockup_1_5}]\
-           [get_cells {scan_lockup_1_6}]\
-           [get_cells {scan_lockup_1_7}]\
-           [get_cells {scan_lockup_1_8}]\
-           [get_cells {scan_lockup_2_10}]\
-           [get_cells {scan_lockup_2_9}]\
+           [get_cells {scan_lockup_2_2}]\
+           [get_cells {scan_lockup_3_10}]\
            [get_cells {scan_lockup_3_11}]\
            [get_cells {scan_lockup_3_12}]\
            [get_cells {scan_lockup_3_13}]\
-           [get_cells {scan_lockup_4_14}]\
-           [get_cells {scan_lockup_4_15}]\
-           [get_cells {scan_lockup_5_16}]\
-           [get_cells {scan_lockup_5_17}]\
-           [get_cells {scan_lockup_5_18}]\
-           [get_cells {scan_lockup_6_19}]\
-           [get_cells {scan_lockup_6_20}]\
-           [get_cells {scan_lockup_6_21}]\
-           [get_cells {scan_lockup_7_22}]\
-           [get_cells {scan_lockup_7_23}]\
-           [get_cells {scan_lockup_7_24}]] 4.0000
+           [get_cells {scan_lockup_3_14}]\
+           [get_cells {scan_lockup_3_3}]\
+           [get_cells {scan_lockup_3_4}]\
+           [get_cells {scan_lockup_3_5}]\
+           [get_cells {scan_lockup_3_6}]\
+           [get_cells {scan_lockup_3_7}]\
+           [get_cells {scan_lockup_3_8}]\
+           [get_cells {scan_lockup_3_9}]\
+           [get_cells {scan_lockup_5_15}]\
+           [get_cells {scan_lockup_7_16}]] 4.0000
 set_max_delay -ignore_clock_latency\
     -to [list [get_pins {u_apb_regs.u_acknowledge_sync.u_stage1/D}]\
            [get_pins {u_apb_regs.u_apb_reset_sync.u_stage1/D}]\
@@ -1042,29 +1034,21 @@ set_false_path -hold\
            [get_ports {up_rx_rst_n}]\
            [get_cells {scan_lockup_0_0}]\
            [get_cells {scan_lockup_0_1}]\
-           [get_cells {scan_lockup_0_2}]\
-           [get_cells {scan_lockup_1_3}]\
-           [get_cells {scan_lockup_1_4}]\
-           [get_cells {scan_lockup_1_5}]\
-           [get_cells {scan_lockup_1_6}]\
-           [get_cells {scan_lockup_1_7}]\
-           [get_cells {scan_lockup_1_8}]\
-           [get_cells {scan_lockup_2_10}]\
-           [get_cells {scan_lockup_2_9}]\
+           [get_cells {scan_lockup_2_2}]\
+           [get_cells {scan_lockup_3_10}]\
            [get_cells {scan_lockup_3_11}]\
            [get_cells {scan_lockup_3_12}]\
            [get_cells {scan_lockup_3_13}]\
-           [get_cells {scan_lockup_4_14}]\
-           [get_cells {scan_lockup_4_15}]\
-           [get_cells {scan_lockup_5_16}]\
-           [get_cells {scan_lockup_5_17}]\
-           [get_cells {scan_lockup_5_18}]\
-           [get_cells {scan_lockup_6_19}]\
-           [get_cells {scan_lockup_6_20}]\
-           [get_cells {scan_lockup_6_21}]\
-           [get_cells {scan_lockup_7_22}]\
-           [get_cells {scan_lockup_7_23}]\
-           [get_cells {scan_lockup_7_24}]]
+           [get_cells {scan_lockup_3_14}]\
+           [get_cells {scan_lockup_3_3}]\
+           [get_cells {scan_lockup_3_4}]\
+           [get_cells {scan_lockup_3_5}]\
+           [get_cells {scan_lockup_3_6}]\
+           [get_cells {scan_lockup_3_7}]\
+           [get_cells {scan_lockup_3_8}]\
+           [get_cells {scan_lockup_3_9}]\
+           [get_cells {scan_lockup_5_15}]\
+           [get_cells {scan_lockup_7_16}]]
 set_false_path -hold\
     -to [list [get_pins {u_apb_regs.u_acknowledge_sync.u_stage1/D}]\
            [get_pins {u_apb_regs.u_apb_reset_sync.u_stage1/D}]\

@@ -13,7 +13,7 @@ SPARE_STAGE ?= 7_final
 SPARE_DB ?=
 spare_database = $(if $(SPARE_DB),SPARE_DB=$(SPARE_DB))
 
-.PHONY: spare-report spare-report-fault
+.PHONY: spare-report spare-report-fault spare-picture
 
 # Both read the database as it stands and never rebuild it.
 spare-report:
@@ -31,5 +31,14 @@ spare-report-fault:
 	  $(SPARE_OPENROAD) -log $(SPARE_CHECKS)/spare_fault.log tests/cases/spare_fault.tcl > /dev/null || status=$$?; \
 	  grep -E '^(planted|caught|MISSED|SPARE FAULT|Error)' $(SPARE_CHECKS)/spare_fault.log || true; \
 	  if [ $$status -ne 0 ] || ! grep -q '^SPARE FAULT TEST PASS' $(SPARE_CHECKS)/spare_fault.log; then exit 1; fi
+
+# Picture of the final layout, cells only, with the spare groups highlighted (doc/images/spares.png is a copy).
+# The GUI runs under xvfb-run, as for make picture.
+spare-picture: $(BUILD)/pnr/7_final.odb flow/layout_image.tcl flow/layout_image_view.tcl
+	@mkdir -p $(SPARE_REPORTS)
+	BUILD_DIR=$(BUILD) STAGE=7_final HIGHLIGHT="spare_*" IMAGE=$(abspath $(SPARE_REPORTS))/spares.png RESOLUTION=2.6 \
+	  timeout 600 xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -exit flow/layout_image.tcl \
+	  > $(SPARE_REPORTS)/spares_image.log 2>&1
+	@test -s $(SPARE_REPORTS)/spares.png || { echo "no picture written"; exit 1; }
 
 .DEFAULT_GOAL := $(spares_saved_goal)

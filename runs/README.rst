@@ -309,3 +309,32 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 41,565 and 43,269 placed
+   * - `verification-5 <verification_5.rst>`_
+     - f91d667
+     - Release 2.0's RTL and bench: bench, coverage and mutants pass (27 of 30 and 18 of 20, the
+       same five survivors); make gate-idle then catches the three clock-gate enable survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release-2.0-base
+     - 8127e16 (worktree)
+     - Release 2.0's RTL with release 1.1's flow, synthesis to views, for comparison; no sign-off
+     - +0.145 (flow, func)
+     - 0
+     - +0.048 slow, +0.046 fast (flow)
+     - 0
+     - 0 (router)
+     - chains 828 to 834, 25 lockup latches
+   * - `release-2.0-dev <release_2_0_dev.rst>`_
+     - d04d7c8 flow
+     - Release 2.0 with spare cells, receive trees, balanced chains and fill, synthesis to views,
+       our scripts all passing, ``signoff run --record`` (runs/signoff.csv)
+     - +0.299 (func), +2.991 (shift)
+     - 0
+     - +0.093 slow, +0.063 typ, +0.038 fast (func); +0.013 fast (shift)
+     - 0
+     - 0 (router)
+     - 43,062 placed, 26,077 logic

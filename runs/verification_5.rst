@@ -18,9 +18,10 @@ unchanged. The specification and the interface document now say why each stays l
 The times are wall times on a loaded machine. The twelve runs took 17.3 s of simulation together
 (Verilator's wall times in the run logs), against 40 s allowed, and test=workload printed the same
 figures as before (repeat_mbps 480.02, latency_cycles 5.976, port_skew_cycles 0). coverage/uncovered.txt
-lists 60 items. The mutant check of this run had not ended when this record was written, so its
-figures are not given here. With tb/ and rtl/ as in verification-4 and the same draw, it is
-expected to leave the same five survivors, which is still to be confirmed.
+lists 60 items. The mutant check of the same run then passed after 1,993 s: 27 of 30 caught
+(90%, bar 85%; 3 others proved equivalent, 1 set aside by rule) and 18 of 20 in control logic
+(90%, bar 70%; 4 proved equivalent), with the same five survivors as verification-4 (13, 17, 26,
+102 and 105 below).
 
 Survivors
 ---------
@@ -112,11 +113,20 @@ Both runs print BENCH PASS, so the planted faults show only in the probe. The 28
 codec gate are the window's one SOF, as the specification's estimate has it. Neither copy is part
 of the project.
 
-The idle rule holds on the RTL in this one run. In the project only make power-report checks it,
-on the routed netlist, and it does not run on the mutants. The probe left out u_cg_stream, u_apb_gate
-and the EB gates of up and dn2.
+The probe then became our own check, make gate-idle (scripts/gate_idle_check.py with
+tests/gate_idle_probe.sv bound to every clock_gate instance, outside sign-off's bench). It builds
+the unchanged rtl/ and tb/, runs test=workload and holds all twelve gates to the specification's
+allowance in the idle window: one SOF for u_cg_stream, u_cg_codec and the upstream EB gate, a frame
+start for the TTs, and none for the rest. Its fault case (make gate-idle-fault) plants mutants 17,
+26 and 102 in copies of rtl/, and the check fails on each with the gate open in all 15,000 idle
+cycles, so these three are caught by a test of the project, though sign-off's mutant check, which
+runs only the bench, still counts them as survivors. It runs in CI and in make signoff, with a
+[[fault]] entry that plants mutant 17. On release 2.0's RTL (run release-2.0-dev) the gates were
+open 28 (codec), 27 (stream) and 25 (upstream EB) idle cycles and the other nine 0. Mutants 13 and
+105 stay listed for the reasons above.
 
 What was not run
 ----------------
 
-Design, gate simulation and the power report were not run for this record.
+Design, gate simulation and the power report were not run for this record; they ran in the record
+run on release 2.0's layout (runs/release_2_0_dev.rst).

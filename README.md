@@ -9,114 +9,93 @@ OpenROAD-flow-scripts (synthesis) and our own OpenROAD Tcl stages.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final layout of run release-3 (`make picture`), with its signal routing on
-Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south edge (MX), and the
-standard cells between them. The upstream PHY and hub controller ports are on the west edge, the
-three downstream ports on the east edge, and APB and test on the south edge.
+The picture is the final layout of release 2.0 (run release-2.0-dev, `make picture`), with its
+signal routing on Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south
+edge (MX), and the standard cells between them. The upstream PHY and hub controller ports are on
+the west edge, the three downstream ports on the east edge, and APB and test on the south edge.
 
-**Status: Release 1.1, at fbc29b2; Release 1.0, at e97824b.** `make signoff` ran once,
-uninterrupted, in a clean checkout of fbc29b2 (run release-4, [runs/release_4.rst](runs/release_4.rst)):
-it rebuilt release 1.0 to GDS and the hand-off views, applied release 1.1's ECO to the rebuilt
-routed database, ran every one of our scripts and its fault case on both layouts, all passing, and
-gave SIGNOFF PASS with the release bars for both configurations (release 1.0: 32 checks; release
-1.1: 33 checks), in 3 h 14 min (146 minutes of it after release 1.0's layout) on a shared 15-core
-machine. The ECO round repeated the development run eco-5 byte for byte in every report and text
-view. Later commits add the frozen exception generator's fault cases to CI and change documents and
-run records; nothing that `make signoff` reads. Release 1.0 alone was first released at e97824b
-(run release-3). The hand-off views are committed under handoff/ (release 1.0) and
-handoff/release_1_1, and [doc/release_notes.rst](doc/release_notes.rst) lists what is closed, what
-is open and the sums of both hand-off sets. RTL freeze was declared at a207630, and the outline was
-fixed from it.
+**Status: Release 2.0, at its release commit (the table below).** The development build of the
+release (run release-2.0-dev, [runs/release_2_0_dev.rst](runs/release_2_0_dev.rst)) passed every
+one of our scripts and every sign-off check but drc, where Metal3's density (34.6%) missed the kit's
+35%; the fill that followed raises it to 35.7% by our count. The release run's verdict is in
+[doc/release_notes.rst](doc/release_notes.rst).
 
-Release 1.1 accepts every good SETUP to the hub's endpoint 0 (specification, Hub controller link in
-release 1.1), as an ECO on release 1.0's routed database: 2,192 cells added, 495 removed, none
-resized and no release 1.0 cell moved, routed with 0 violations (run eco-5,
-[runs/eco_2.rst](runs/eco_2.rst), repeated by release-4).
+| Release | Commit | What it is | How to build it |
+|---|---|---|---|
+| 2.0 | see the release notes | The next full layout: release 1.1's function in the RTL, spare cells, receive trees at less insertion, eight balanced scan chains, metal and front-end fill | `make signoff` at this commit |
+| 1.1 | fbc29b2 | Every good SETUP accepted, as an ECO on release 1.0's routed database | `make signoff` at fbc29b2 builds 1.0 and 1.1 |
+| 1.0 | e97824b | The first signed-off layout | `make signoff` at fbc29b2 (or at e97824b alone) |
 
-![Release 1.1 layout](doc/images/release_1_1.png)
+Release 2.0 behaves as release 1.1 at every port and register, and keeps its pins, outline,
+clocks, modes, constraints and limits; the footprint check finds the abstract LEF and the pin map
+equal to release 1.1's. Inside, 32 groups of spare cells (below, green) stand ready for a
+metal-only ECO, the receive trees reach their EB flops in at most 1.20 ns (1.71 ns before), the
+eight scan chains hold 833 or 834 flops each (release 1.1: up to 1,019), and metal and front-end
+fill bring every layer within the kit's density rules.
 
-The picture is the final layout of run eco-5 (`make eco-picture`), cells only, with the ECO's cells
-and the 212 new registers highlighted in green: most sit in one cluster under the bulk buffer's
-SRAM, between the hub link's logic and the bulk buffer.
+![Spare cell groups](doc/images/spares.png)
 
-Open, and listed in the release notes: five surviving mutants (three clock-gate enable terms that
-change no port, the bulk buffer's allocation turn and TT1's late-result case), no memory test of the
-SRAMs through the block, DRC without the density rules and no metal fill, and the limitations that
-the specification lists.
+The picture is the final layout of run release-2.0-dev, cells only, with the spare groups
+highlighted (`make spare-picture`).
+
+Open, and listed in the release notes: hold at three mode and corner pairs below release 1.1's
+figures (func slow +0.093 ns against +0.106, func typical +0.063 against +0.066, shift fast +0.013
+against +0.032; all above sign-off's zero), shift setup +2.991 ns against +3.132, the receive trees
+above the planned 0.9 ns, two surviving mutants of sign-off's count that no port can show and three
+that our gate-idle check catches but sign-off's bench cannot, no memory test of the SRAMs through
+the block, and the limitations that the specification lists.
 
 ## Targets and results
 
-### Release 1.0
+### Release 2.0
 
-Figures are from run release-3 (20a26eb, signed off at e97824b), on the routed and extracted layout; run release-4 rebuilt release 1.0 with text views byte for byte those in handoff/ (sign-off's rebuilt check) and gave the same setup, hold, clock, power, scan and view figures.
+Figures are from run release-2.0-dev on the routed and extracted layout: sign-off's from its record run, our scripts' from the same layout. Release 1.1's figure, the bar for release 2.0, is in brackets.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.124 ns, shift +3.132 ns | sign-off slack | met |
-| Hold, func and shift, slow, typical and fast corners | WNS at least 0 (the flow repairs to 0.03 ns) | +0.106 ns slow, +0.066 ns typical, +0.032 ns fast | sign-off slack | met |
-| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.438 ns, 0.498 ns slow; 1.078 ns, 0.181 ns fast | make clock-report | met |
-| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.709 ns and 0.190 ns (dn3_rx_clk, slow) | make clock-report | met |
-| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.126 ns and 0.634 ns, slow and fast | make gray-bus | met |
-| Write-pointer rule (pointer delay + skew - shortest EB word delay) | at most 0.8 ns | at most -0.011 ns | make gray-bus | met |
+| Setup, func and shift, slow corner, 5% OCV, maximum RC | WNS at least 0 | func +0.299 ns (+0.068), shift +2.991 ns (+3.132) | sign-off slack | met; shift below release 1.1 |
+| Hold, func, slow, typical and fast corners | WNS at least 0 | +0.093, +0.063, +0.038 ns (+0.106, +0.066, +0.032) | sign-off slack | met; slow and typical below release 1.1 |
+| Hold, shift, slow, typical and fast corners | WNS at least 0 | +0.140, +0.077, +0.013 ns (+0.123, +0.066, +0.032) | sign-off slack | met; fast below release 1.1 |
+| Core clock insertion delay and skew, SRAM clock pins counted | 2.7 ns, 0.6 ns | 2.069 to 2.455 ns, 0.385 ns slow (2.442, 0.500) | make clock-report | met |
+| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.202 ns and 0.131 ns, slow (1.709, 0.190) | make clock-report | met |
+| Gray pointer bus spread and delay | 0.8 ns, 4.0 ns | at most 0.248 ns and 0.728 ns, slow and fast | make gray-bus | met |
+| Write-pointer rule | at most 0.8 ns | at most -0.003 ns | make gray-bus | met |
 | Latency, receive pins to transmit pins | at most 7 core cycles | 5.981 cycles at most over all twelve runs | make latency-report | met |
 | Same cycle at every enabled port | 0 cycles | 0 in every run | make latency-report | met |
 | Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | sign-off bench | met |
-| Idle standard-cell power | at most 15% of full load | 4.754 mW idle against 37.738 mW in the workload's load window, 12.6% (typical corner; 12.7% at slow and fast) | make power-report | met |
-| Static IR drop | at most 2% per rail | 1.08 mV, 0.09% (fed at the TopMetal2 pins) | sign-off ir | met |
-| Slew, capacitance, fanout, clock-pin slew | Liberty's, 150 ps | 0 pins over at every corner; clock-pin slew 58 ps | sign-off electrical, clocks | met |
-| DRC and LVS | clean | 0 DRC faults over 590 rules at release (the kit's extra rules, 862 in all, passed on the closure-2 layout in a run of their own; density not checked); LVS 0 opens, 0 shorts over 41,642 nets | sign-off drc, lvs | met |
-| Scan shift through every chain | all chains | 8 chains, 6,454 flops and 25 lockup latches, 0 mismatches | make scan-shift | met |
+| Idle standard-cell power | at most 15% of full load | 4.684 mW against 37.739 mW, 12.4% (typical; 12.5% slow and fast) (12.6%) | make power-report | met |
+| Clock gates closed in the idle window | the specification's allowance per gate | codec 28, stream 27, upstream EB 25 cycles; the other nine 0 | make gate-idle | met |
+| Static IR drop | at most 2% per rail | 1.02 mV, 0.08% | sign-off ir | met |
+| Slew, capacitance, fanout, clock-pin slew | Liberty's, 150 ps | 0 pins over at every corner | sign-off electrical, clocks | met |
+| DRC with the density rules, LVS | clean | LVS 0 opens, 0 shorts; DRC 0 markers but M3.j (Metal3 34.6% of the die) on this layout, whose fill predates the 5 x 5 um shape | sign-off drc, lvs | open until the release run |
+| Scan shift through every chain | all chains, lengths within 1% | 8 chains of 833 and 834 flops, 17 lockup latches, 0 mismatches (chain 0: 1,019) | make scan-shift, floorplan check | met |
+| scan_en tree against the tester's 20 ns | margin at least 0 | 1.587 to 4.925 ns slow, margin 12.237 ns (10.974) | make scan-enable-report | met |
+| Spare cells | a free clock, reset and scan_en net near every group | 32 groups, 800 cells; every group within 240 um of all three | make spare-report | met |
+| Footprint | equal to release 1.1 | outline, 247 LEF pins with 283 shapes, 245 pin map rows equal | make footprint | met |
 | Die area | at most 2,544,201 um2 | 2,544,200.7 um2 (1,939.68 x 1,311.66 um) | sign-off goals | met |
-| Placed instances | about 32,000 logic cells, about 43,000 placed | 41,565 placed cells and the 7 SRAMs, 32,147 logic cells | sign-off placement, make cell-classes | recorded |
+| Placed instances | about 32,000 logic cells, about 43,000 placed | 43,062 placed with the SRAMs and 800 spare cells, 26,077 logic cells and 6,666 scan flops; 93,423 filler cells apart | sign-off placement, make cell-classes | recorded |
 
-Function checks: all twelve bench runs pass on the RTL and in gate simulation of the synthesized
-and final netlists; coverage 95.9% of lines and 94.2% of branches (at least 90% each, in CI);
-mutants 90.0% and 90.0% caught (bars 85% and 70%), with the survivors listed in
-runs/verification_3.rst; equivalence and the RTL comparison pass; our four-state check finds all
-36 control output bits known after reset. The flow's worst slack on the routed databases agrees
-with sign-off's within 1 ps in both modes (run closure-2).
+Function checks on release 2.0's RTL: all twelve bench runs pass on the RTL and in gate simulation
+of the synthesized and final netlists; coverage and mutants pass with the same survivors as release
+1.1 (run verification-5); equivalence and the RTL comparison pass; our four-state check finds every
+control output known after reset. The flow's worst slack agrees with sign-off's (make flow-timing).
 
-### Release 1.1
-
-Figures are from run release-4 (a clean checkout of fbc29b2, `make signoff`), on the routed and
-extracted layout, and equal those of run eco-5 that release-4 repeated; sign-off's with the release
-bars (SIGNOFF PASS, 33 checks), our scripts' from `make eco-checks` in the same run. The limits are
-release 1.0's; release 1.0's figure is in brackets.
-
-| Target | Limit | Measured | Check | State |
-|---|---|---|---|---|
-| Setup, func and shift, slow corner | WNS at least 0 | func +0.068 ns (+0.124), shift +3.132 ns (+3.132) | sign-off slack | met |
-| Hold, func and shift, slow, typical and fast corners | WNS at least 0 | func +0.106, +0.066, +0.032 ns; shift +0.123, +0.066, +0.032 ns | sign-off slack | met |
-| Core clock insertion delay and skew | 2.7 ns, 0.6 ns | 2.442 ns, 0.500 ns slow (2.438, 0.498) | make clock-report | met |
-| Receive clock insertion delay and skew | 2.7 ns, 0.5 ns | at most 1.709 ns and 0.190 ns, as release 1.0 | make clock-report | met |
-| Gray pointer bus and write-pointer rule | 0.8 ns, 4.0 ns; 0.8 ns | pass at every port and corner | make gray-bus | met |
-| Latency and port skew | 7 cycles, 0 cycles | 5.981 cycles at most, 0 | make latency-report | met |
-| Repeated rate, workload | at least 479.9 Mb/s | 480.02 Mb/s | sign-off bench | met |
-| Idle standard-cell power | at most 15% of full load | 4.761 mW against 37.851 mW, 12.6% (typical) | make power-report | met |
-| Static IR drop, DRC, LVS, electrical | as release 1.0 | all pass (DRC without density) | sign-off ir, drc, lvs, electrical | met |
-| Scan shift through every chain | all chains | 8 chains, 6,666 flops (chain 0: 1,019), 0 mismatches | make scan-shift | met |
-| scan_en tree against the tester's 20 ns | margin at least 0 | 1.437 to 5.861 ns slow, margin 10.974 ns (11.283) | make scan-enable-report | met |
-| Release 1.0 cells moved | 0 | 0 | sign-off goals (cells_moved) | met |
-| Release 1.0 nets rerouted | at most 4,600 (measured 3,838 + 20%) | 3,838 | sign-off goals (nets_rerouted) | met |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass (494 removed cells, 212 registers, the ECO's clock leaves) | sign-off frozen | met |
-| Cells | recorded | 2,175 added, 494 removed, 0 resized by sign-off's count; 43,269 placed with the SRAMs; cell area 868,472 um2 (841,936) | sign-off frozen, size | recorded |
-
-Function checks on release 1.1's patched RTL: the twelve bench runs pass on the RTL and in gate
-simulation of the ECO's final netlist; coverage and mutants pass (run verification-4 and the record
-run, with release 1.0's five survivors); equiv proves the ECO netlist against the resynthesized
-patched RTL, and the RTL comparison passes.
+Releases 1.0 and 1.1 are described, with their own figures, in
+[doc/release_notes.rst](doc/release_notes.rst); run release-4 built and signed off both from a
+clean checkout of fbc29b2.
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
-that `signoff run --record` wrote on the closure-2 layout, which release-3 compared with. CI took 22 and 27 minutes in clean clones on a loaded machine, and 22 minutes at de87581 and at 6edb97b (the latter with the frozen exception cases), with release 1.1's source checks running beside release 1.0's.
+that `signoff run --record` wrote on the layout of run release-2.0-dev, which the release run
+compares with. 
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the design, its clocking, floorplan and budgets.
+- [doc/specification.rst](doc/specification.rst): the design, its clocking, floorplan, spare cells, fill and budgets.
 - [doc/interface.rst](doc/interface.rst): ports and registers, enough to verify from.
-- [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol and of release 1.1's SETUP slots.
+- [doc/models.rst](doc/models.rst): the Murphi models of the split-transaction protocol and of the hub link's SETUP slots.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0, what is closed and open in each, and their hand-off sets.
+- [doc/release_notes.rst](doc/release_notes.rst): releases 2.0, 1.1 and 1.0, what is closed and open in each, and their hand-off sets.
 
 ## Tools
 
@@ -131,21 +110,17 @@ package `xvfb`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched copy, the fault cases of release 1.1's frozen exception generator (`make eco-frozen-cases`), the flow through global placement, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check and latency report, each with its fault case |
-| `make signoff` | Rebuilds release 1.0 from a clean checkout to GDS and the hand-off views. Then, side by side: our own scripts and their fault cases on release 1.0's layout and `signoff run signoff/hub_repeater_tt.toml --release`; and release 1.1's ECO on release 1.0's database, its views, our scripts on its layout and `signoff run signoff/hub_repeater_tt_eco.toml --release`. Logs in build/signoff/release_1_0.log and release_1_1.log; the target fails unless both verdicts are SIGNOFF PASS and every script passed. It took 3 h 14 min from a clean checkout in run release-4 (47 minutes to release 1.0's views, then the two halves side by side) |
-| `make record` | Writes runs/signoff.csv from both layouts with `signoff run --record`, each in a run of its own (sign-off refuses `--record` in a release run) |
-| `make` | Release 1.0: synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
-| `make handoff`, `make eco-handoff` | Copy the small text views of release 1.0 into handoff/ and those of release 1.1 into handoff/release_1_1/, which sign-off compares with each new build |
-| `make report-placed` | Synthesis, floorplan, scan replacement, power grid, global placement with scan stitching, and the placed timing report in both modes |
-| `make cts route eco finish gds` | Clock trees with timing repair in both modes, global and detailed routing, the hold, slew and antenna ECO on the routed database, fill, final database, SPEF for each corner, and the GDS |
-| `make eco-sources`, `make eco-synth` | Release 1.1: copy rtl/, tb/ and model/ to build/eco/src and apply eco/hub_link.patch and eco/bench.patch; synthesize the copy with release 1.0's settings |
-| `make eco-patch`, `make eco-round` | Release 1.1: the netlist patch (changed fan-in cones found against release 1.0's netlist) and the scripted ECO round on release 1.0's 7_final.odb, to build/eco/pnr/6_eco.odb, in three sessions: edits, placement, repair and detailed route; extraction; repair on the extraction, routing again and antenna diodes |
-| `make eco-finish eco-gds eco-views` | Release 1.1: fill, final database, SPEF for each corner, GDS and views, by release 1.0's own finish stage |
-| `make eco-frozen`, `make eco-frozen-cases`, `make eco-picture` | Release 1.1: write the frozen check's exceptions into signoff/hub_repeater_tt_eco.toml from the round's cell report (eco-signoff fails if they differ); the generator's check on a report written back from the configuration and its five fault cases (a removed cell more, a register fewer, a line not understood, counts that do not match, no end marker), which need no layout; draw the ECO layout with its cells highlighted |
-| `make eco-checks`, `make eco-flow-timing`, `make eco-signoff` | Release 1.1: our own scripts and their fault cases on the ECO's layout, the flow's slack beside sign-off's, and the ECO's sign-off with the release bars |
-| `make gray-bus`, `make four-state`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report`, `make cell-classes`, `make check-views`, `make scan-enable-report` | Our own scripts (each has a `-fault` target that must fail on a bad input) |
-| `make flow-timing` | The flow's worst slack beside sign-off's on the routed databases before and after the ECO |
+| `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement with the spare cells, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check, latency report and gate-idle check, each with its fault case, the GDS fill's fault case and the frozen exception generator's fault cases |
+| `make signoff` | Rebuilds release 2.0 from a clean checkout to GDS and the hand-off views, runs our own scripts and their fault cases on that layout, and then `signoff run signoff/hub_repeater_tt.toml --release`. The target fails unless the verdict is SIGNOFF PASS and every script passed. |
+| `make record` | Writes runs/signoff.csv with `signoff run --record`, in a run of its own (sign-off refuses `--record` in a release run) |
+| `make` | Synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
+| `make handoff` | Copies the small text views into handoff/, which sign-off compares with each new build |
+| `make report-placed` | Synthesis, floorplan, scan replacement, power grid, global placement with scan stitching and the spare cells, and the placed timing report in both modes |
+| `make cts route eco finish gds` | Clock trees with timing repair in both modes, global and detailed routing, the hold, slew and antenna ECO on the routed database, filler cells and metal fill, final database, SPEF for each corner, and the GDS with its Activ, Metal2 and Metal3 fill |
+| `make gray-bus`, `make four-state`, `make gate-idle`, `make scan-shift`, `make clock-report`, `make latency-report`, `make workload-activity`, `make power-report`, `make cell-classes`, `make check-views`, `make scan-enable-report`, `make spare-report`, `make footprint` | Our own scripts (each has a `-fault` target that must fail on a bad input); `make fill-fault` shows the GDS fill stopping on a bad input |
+| `make flow-timing` | The flow's worst slack beside sign-off's on the routed databases before and after the routed-stage repair |
+| `make eco-sources ... eco-signoff` | The next functional ECO on release 2.0's routed database (release 1.1's round, kept for it): `make eco-round ECO_PATCHES="eco/NAME.patch ..." ECO_UNITS="u_..." ECO_CONFIG=signoff/NAME.toml`, then eco-finish, eco-gds, eco-views, eco-frozen, eco-checks and eco-signoff |
 | `make model` | The Murphi models and their rejected alternatives (outside CI, about 6 minutes) |
-| `make picture` | The layout pictures of the placed and the final design |
+| `make picture`, `make spare-picture` | The layout pictures of the placed and the final design, and of the spare groups |
 
 Results go under `build/`, which is never committed.
