@@ -206,7 +206,10 @@ scripts. The runs that answer them are recorded in runs/.
        and the derate on the clock paths below their last common buffer. A sub-tree per SRAM
        would save only that last part, so it was not built.
      - closure-1 and closure-2 (flow beside sign-off on 6_route and 7_final, per mode and
-       corner), and release-3 (sign-off hold at every corner in both modes)
+       corner), and release-3 (sign-off hold at every corner in both modes). In release 2.0
+       (release-2.0-dev) shift-mode hold at the fast corner is +0.013 ns on an APB output, below
+       the 0.03 ns margin, because the routed-stage repair runs in func mode only; it stays
+       listed.
    * - C2
      - 43,281 placed instances for 32,147 logic cells, with no account by class. 1,307 diodes
        stood at every SRAM pin and every gate that an SRAM drives, and 788 delay cells balanced

@@ -1530,7 +1530,8 @@ the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and 
 cycles over every run. The other runs and what they cover are listed in `Design review
 <design_review.rst>`_.
 
-All twelve runs pass on the RTL. The workload run reported the following on release 1.0's RTL.
+All twelve runs pass on the RTL. The workload run reported the following on release 2.0's RTL
+(the record run of release-2.0-dev), the same figures as on release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -1559,8 +1560,8 @@ limits, in the modes func and shift at the slow, typical and fast corners, and `
 rebuilds the layout from a clean checkout and runs it with our own scripts. CI runs sign-off's
 checks on the sources (lock, design and bench, coverage and mutants), the flow through global
 placement with an early sign-off on the placed database, our floorplan check, the Gray bus report,
-the four-state check and the latency report, each of our checks with its fault case, and ``make
-eco-frozen-cases`` (below). The floorplan check also
+the four-state check, the latency report and the gate-idle check, each of our checks with its
+fault case, the GDS fill's fault case and ``make eco-frozen-cases`` (below). The floorplan check also
 checks that every chain runs from scan_in to scan_out, that no chain ends on a synchronizer's
 first stage and that every lockup latch drives only scan inputs.
 
@@ -1587,6 +1588,10 @@ Our own scripts cover what sign-off does not measure, each with a fault case tha
        pointer rule, at the slow and fast corners
    * - make four-state
      - No control output is unknown after reset (Icarus, four-state)
+   * - make gate-idle
+     - Every clock gate's enable in the workload's idle window, against its allowance (one SOF for
+       the stream, codec and upstream EB gates, a frame start for the TTs, none for the rest), from
+       the RTL with a probe bound to every clock_gate instance outside sign-off's bench
    * - make scan-shift
      - Every chain traced in the routed netlist and shifted in test mode (Verilator, cell models
        from the kit's Liberty)
@@ -1604,6 +1609,16 @@ Our own scripts cover what sign-off does not measure, each with a fault case tha
    * - make check-views
      - Every hand-off view read back in a fresh session: outline, pins and layers, obstructions,
        scan chains, SDC names, and the Liberty arcs against the block's own timing
+   * - make scan-enable-report
+     - The scan_en tree from the port to every SCE pin against the tester's 20 ns, slow and fast
+   * - make spare-report
+     - Each spare group's cells and place, and its nearest clock tree, reset and scan_en net with a
+       free load under Liberty's fanout limit, within 240 um
+   * - make footprint
+     - The abstract LEF and the pin map equal to release 1.1's: outline, pins, layers, shapes, order
+   * - make fill-fault
+     - The GDS fill stops on a layer it cannot fill, a filler in its keep-out and a filler outside
+       2 to 5 um
    * - make flow-timing
      - The flow's worst slack beside sign-off's on the routed database before and after the
        flow's own repair (6_route and 7_final), in both modes (a report, which fails only when a
