@@ -207,7 +207,7 @@ scripts. The runs that answer them are recorded in runs/.
        would save only that last part, so it was not built.
      - closure-1 and closure-2 (flow beside sign-off on 6_route and 7_final, per mode and
        corner), and release-3 (sign-off hold at every corner in both modes). In release 2.0
-       (release-2.0-dev) shift-mode hold at the fast corner is +0.013 ns on an APB output, below
+       (release-2.0-dev) shift-mode hold at the fast corner is +0.013 ns into an APB read-data register, below
        the 0.03 ns margin, because the routed-stage repair runs in func mode only; it stays
        listed.
    * - C2
@@ -466,7 +466,7 @@ configuration and the release 1.1 layout picture. No flow was run for them.
      - Minor
      - Fixed
      - Each release record names the worst path of each mode and corner with its stages.
-     - The release 2.0 record (runs/release_5.rst).
+     - The release 2.0 records (runs/release_2_0_dev.rst and runs/release_5.rst).
 
 Review of the release 2.0 plan
 ------------------------------

@@ -7,8 +7,11 @@ Release 2.0
 Release 2.0 of hub_repeater_tt is the block's next full layout, built
 from synthesis with release 1.1's SETUP handling in the RTL (Specification, Hub controller link),
 and it behaves as release 1.1 at every port and register. Pins, pin order, outline, clocks, modes,
-constraints and limits are release 1.1's. Its release run, ``make signoff`` from a clean checkout,
-is recorded in runs/README.rst.
+constraints and limits are release 1.1's. ``make signoff`` ran once, uninterrupted, in a clean
+checkout of 9c4fcbf (run release-5, runs/release_5.rst, 1 h 59 min): it built the layout to GDS and
+the views, ran every one of our scripts and its fault case, all passing, and gave SIGNOFF PASS with
+the release bars (32 checks, faults 13 of 13, rebuilt 11 of 11, record 23 of 23, DRC with the
+kit's density rules), with nothing pending. Later commits change documents and run records only.
 
 What is done
 ~~~~~~~~~~~~
@@ -39,7 +42,7 @@ What is open
 
 * Hold below release 1.1's figures at three mode and corner pairs, all above sign-off's zero: func
   slow +0.093 ns (+0.106) and typical +0.063 ns (+0.066) on a receive input, and shift fast
-  +0.013 ns (+0.032) on an APB output, which the routed-stage repair (func mode only) does not
+  +0.013 ns (+0.032) into an APB read-data register, which the routed-stage repair (func mode only) does not
   see. Shift setup +2.991 ns (+3.132), a reset input bounded at 4.0 ns.
 * The receive trees stay above the planned 0.9 ns: the single-strength clock gate with a test
   enable and its root buffer take about 0.55 ns.
@@ -54,7 +57,30 @@ The hand-off set of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the set into build/views, and ``make handoff`` copies the small text views
-into handoff/. The LEF and the pin map are byte for byte release 1.1's.
+into handoff/. The LEF and the pin map are byte for byte release 1.1's. The sums are from the
+manifest of run release-5; the GDS and SPEF files carry the time of their writing, so another build
+gives other sums for them.
+
+.. code-block:: text
+
+   file                                   bytes  SHA-256
+   hub_repeater_tt.gds               80,535,086  87c5676bc49149a322589cbf1274e6938c615ad31e651ea0076e15b2ce060f1a
+   hub_repeater_tt.v                  5,978,034  102b1730116b4e2f172060f0c1c62e34534ce092f622a71e7cbeca182b19bd01
+   hub_repeater_tt_physical.v        12,734,243  ee729a07ded1daa79552c251390ce04a4836bef5c430dd08b3e86b0b25bd59a6
+   hub_repeater_tt.lef                   41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
+   hub_repeater_tt_func_slow.lib        184,901  18742a3fe02a6a7503f340dd7854e81f750acc00bfef778f880427cfec61a5d7
+   hub_repeater_tt_func_typ.lib         184,898  6ff5a39003cffb6353fc1b37248c022a4268e136b3c9085ed754a12814337e27
+   hub_repeater_tt_func_fast.lib        184,902  3bdbae1dee9e6cd1ca11834ba08f85cac8ff3342a5b10e5eff4627d48dc724d0
+   hub_repeater_tt_shift_slow.lib       180,395  3cfa987ca2b961846ecd24cc2af1667d315fd7646bb67b521ab01463a92f9637
+   hub_repeater_tt_shift_typ.lib        180,395  ab7a58979b87184f48c074217838d4f4dc0faf94fabc4d215dea09438b36dd93
+   hub_repeater_tt_shift_fast.lib       180,402  b1f177f60c9b59cb4bef2729e41198c7969272357cb686599156fd6ab5619521
+   hub_repeater_tt_func.sdc             107,373  61630f48f5dada716eac027641d128cd77e1ab057496b97ea21783aed21e35c7
+   hub_repeater_tt_shift.sdc             84,962  8ae6590483df50f892d3f0e56722426167a81acf27b9e26a3118e845140ca615
+   hub_repeater_tt_scan.def             487,640  09c4e1b988bb3ae78f1a6b3b42eab7dfdfcc60619bd592ac525adbd8d9c05570
+   hub_repeater_tt_pins.csv              12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
+   hub_repeater_tt_slow.spef         50,899,091  c8fff38f07d38e788a97b1db0bcdcd3ede8f05be36a4b724601d0875fdcc3562
+   hub_repeater_tt_typ.spef          50,899,090  2ede336eb75dc732e293ca4d6ecff7f39d6f6de23edea5ab0a63ef7c5ec5dea4
+   hub_repeater_tt_fast.spef         50,899,091  033a5e1d70e9c870e3f9472837ea7d92f1a67cdec1e956a481eceb8ebe342215
 
 Release 1.1
 -----------
@@ -215,7 +241,7 @@ Every figure below is from run release-3 unless another run is named.
      - Read back in fresh sessions and compared with the committed copies
      - make check-views, sign-off rebuilt
    * - Our fault cases
-     - Each make *-fault target passes, and sign-off's release run planted each one and saw its
+     - Each ``make *-fault`` target passes, and sign-off's release run planted each one and saw its
        check fail
      - sign-off faults
 

@@ -338,3 +338,14 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (router)
      - 43,062 placed, 26,077 logic
+   * - `release-5 <release_5.rst>`_
+     - 9c4fcbf, clean checkout
+     - ``make signoff``, one run of 1 h 59 min: release 2.0 to GDS and views, our scripts all
+       passing, SIGNOFF PASS with the release bars (32 checks, faults 13 of 13, density rules in
+       drc); the layout and text views equal release-2.0-dev's
+     - +0.299 (func), +2.991 (shift)
+     - 0
+     - +0.093 slow, +0.063 typ, +0.038 fast (func); +0.013 fast (shift)
+     - 0
+     - 0 (deck, with density), 0 (router)
+     - 43,062 placed, 874,635 um2

@@ -155,7 +155,7 @@ slack over all path groups):
      - u_tt1.u_ss_port.wdata_q[5] into its SRAM's data input
    * - shift fast hold
      - +0.013
-     - u_apb_regs.result_data[6] to the output apb_prdata[6]
+     - u_apb_regs.result_data[6] into the read-data register u_apb_regs.apb_prdata[6]
 
 Before and after
 ----------------
@@ -214,7 +214,7 @@ Hold at the slow and typical corners in func (+0.093 and +0.063 ns against +0.10
 at the fast corner in shift (+0.013 against +0.032), and shift setup (+2.991 against +3.132), are
 below release 1.1's, though every one is above sign-off's zero. The func figures are the receive
 inputs: with fewer delay cells ahead of the EBs, the slow corner keeps less hold margin over the
-fast corner's repair target of 0.03 ns. The shift fast path is an APB output in shift mode, which
+fast corner's repair target of 0.03 ns. The shift fast path ends on an APB read-data register in shift mode, which
 the routed-stage repair (flow/eco.tcl, func mode only) does not see; at the clock tree stage shift
 hold was +0.050 ns. The base build, with release 1.1's flow, also came out lower at the slow corner
 (+0.048 ns), so that figure follows the placement as much as the flow. Holding release 1.1's

@@ -9,20 +9,24 @@ OpenROAD-flow-scripts (synthesis) and our own OpenROAD Tcl stages.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final layout of release 2.0 (run release-2.0-dev, `make picture`), with its
+The picture is the final layout of release 2.0 (run release-2.0-dev, whose cells and wires release-5 rebuilt; `make picture`), with its
 signal routing on Metal2 to Metal5: four SRAMs along the north edge (R0), three along the south
 edge (MX), and the standard cells between them. The upstream PHY and hub controller ports are on
 the west edge, the three downstream ports on the east edge, and APB and test on the south edge.
 
-**Status: Release 2.0, at its release commit (the table below).** The development build of the
-release (run release-2.0-dev, [runs/release_2_0_dev.rst](runs/release_2_0_dev.rst)) passed every
-one of our scripts and every sign-off check but drc, where Metal3's density (34.6%) missed the kit's
-35%; the fill that followed raises it to 35.7% by our count. The release run's verdict is in
-[doc/release_notes.rst](doc/release_notes.rst).
+**Status: Release 2.0, at 9c4fcbf.** `make signoff` ran once, uninterrupted, in a clean checkout
+of 9c4fcbf (run release-5, [runs/release_5.rst](runs/release_5.rst)): it built release 2.0 from
+synthesis to GDS and the hand-off views in 38 minutes, ran every one of our scripts and its fault
+case on that layout, all passing, and gave SIGNOFF PASS with the release bars (32 checks, faults 13
+of 13, rebuilt 11 of 11, record 23 of 23, DRC with the kit's density rules), in 1 h 59 min on a
+15-core machine. The layout and every text view equal those of the development build, run
+release-2.0-dev ([runs/release_2_0_dev.rst](runs/release_2_0_dev.rst)), whose fill then left Metal3
+at 34.6%; the 5 x 5 um fill shape added for it brings Metal3 to 35.7%. Later commits change
+documents and run records only.
 
 | Release | Commit | What it is | How to build it |
 |---|---|---|---|
-| 2.0 | see the release notes | The next full layout: release 1.1's function in the RTL, spare cells, receive trees at less insertion, eight balanced scan chains, metal and front-end fill | `make signoff` at this commit |
+| 2.0 | 9c4fcbf | The next full layout: release 1.1's function in the RTL, spare cells, receive trees at less insertion, eight balanced scan chains, metal and front-end fill | `make signoff` at 9c4fcbf |
 | 1.1 | fbc29b2 | Every good SETUP accepted, as an ECO on release 1.0's routed database | `make signoff` at fbc29b2 builds 1.0 and 1.1 |
 | 1.0 | e97824b | The first signed-off layout | `make signoff` at fbc29b2 (or at e97824b alone) |
 
@@ -49,7 +53,7 @@ the block, and the limitations that the specification lists.
 
 ### Release 2.0
 
-Figures are from run release-2.0-dev on the routed and extracted layout: sign-off's from its record run, our scripts' from the same layout. Release 1.1's figure, the bar for release 2.0, is in brackets.
+Figures are from run release-5 (a clean checkout of 9c4fcbf, `make signoff`), on the routed and extracted layout: sign-off's with the release bars, our scripts' from the same run. Release 1.1's figure, the bar for release 2.0, is in brackets.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
@@ -67,7 +71,7 @@ Figures are from run release-2.0-dev on the routed and extracted layout: sign-of
 | Clock gates closed in the idle window | the specification's allowance per gate | codec 28, stream 27, upstream EB 25 cycles; the other nine 0 | make gate-idle | met |
 | Static IR drop | at most 2% per rail | 1.02 mV, 0.08% | sign-off ir | met |
 | Slew, capacitance, fanout, clock-pin slew | Liberty's, 150 ps | 0 pins over at every corner | sign-off electrical, clocks | met |
-| DRC with the density rules, LVS | clean | LVS 0 opens, 0 shorts; DRC 0 markers but M3.j (Metal3 34.6% of the die) on this layout, whose fill predates the 5 x 5 um shape | sign-off drc, lvs | open until the release run |
+| DRC with the kit's density rules, LVS | clean | 0 DRC markers over the main and density rules (extra rules left out at a release of this size); Metal2 36.4%, Metal3 35.7% of the die by our count; LVS 0 opens, 0 shorts over 41,642 nets | sign-off drc, lvs | met |
 | Scan shift through every chain | all chains, lengths within 1% | 8 chains of 833 and 834 flops, 17 lockup latches, 0 mismatches (chain 0: 1,019) | make scan-shift, floorplan check | met |
 | scan_en tree against the tester's 20 ns | margin at least 0 | 1.587 to 4.925 ns slow, margin 12.237 ns (10.974) | make scan-enable-report | met |
 | Spare cells | a free clock, reset and scan_en net near every group | 32 groups, 800 cells; every group within 240 um of all three | make spare-report | met |
@@ -86,7 +90,7 @@ clean checkout of fbc29b2.
 
 The runs are listed in [runs/README.rst](runs/README.rst), and runs/signoff.csv holds the figures
 that `signoff run --record` wrote on the layout of run release-2.0-dev, which the release run
-compares with. 
+compares with. CI took 14.5 minutes in a clean clone of 9c4fcbf.
 
 ## Documents
 
@@ -111,7 +115,7 @@ package `xvfb`).
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, which CI runs through `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement with the spare cells, `signoff run --early` on the placed database, our floorplan check, Gray bus report, four-state check, latency report and gate-idle check, each with its fault case, the GDS fill's fault case and the frozen exception generator's fault cases |
-| `make signoff` | Rebuilds release 2.0 from a clean checkout to GDS and the hand-off views, runs our own scripts and their fault cases on that layout, and then `signoff run signoff/hub_repeater_tt.toml --release`. The target fails unless the verdict is SIGNOFF PASS and every script passed. |
+| `make signoff` | Rebuilds release 2.0 from a clean checkout to GDS and the hand-off views, runs our own scripts and their fault cases on that layout, and then `signoff run signoff/hub_repeater_tt.toml --release`. The target fails unless the verdict is SIGNOFF PASS and every script passed. It took 1 h 59 min from a clean checkout in run release-5 (38 minutes to the views, 40 for our scripts, 41 for sign-off) |
 | `make record` | Writes runs/signoff.csv with `signoff run --record`, in a run of its own (sign-off refuses `--record` in a release run) |
 | `make` | Synthesis to GDS and the hand-off views (`make views`: GDS, abstract LEF, Liberty for each mode and corner, SDC for each mode, netlists with and without physical cells, SPEF for each corner, scan DEF, pin map, manifest) |
 | `make handoff` | Copies the small text views into handoff/, which sign-off compares with each new build |
