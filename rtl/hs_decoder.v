@@ -345,9 +345,9 @@ module hs_decoder (
   reg [3:0] token_target;
 
   // SPLIT window
-  // 128 cycles (512 bit times) is longer than the host's 192 bit times from a SPLIT to its token and shorter than
-  // its 736 bit time-out after a lost token.
-  localparam [7:0] SPLIT_WINDOW_CYCLES = 8'd128;
+  // 55 cycles (220 bit times) is longer than the host's 192 bit times from a SPLIT to its token and shorter than the
+  // 240 bit times after which the host can start its next transaction when a periodic start-split's token is lost.
+  localparam [7:0] SPLIT_WINDOW_CYCLES = 8'd55;
 
   reg [7:0] split_age;
   reg split_followed;

@@ -395,6 +395,7 @@ module hub_repeater_tt #(
   wire [15:0] tx_load_data;
   wire [3:0]  tx_load_valid;
   wire [7:0]  tx_drive;
+  wire [3:1]  codec_driven;
   wire        stream_enable;
 
   repeater u_repeater (
@@ -425,6 +426,7 @@ module hub_repeater_tt #(
     .tx_load_data    (tx_load_data),
     .tx_load_valid   (tx_load_valid),
     .tx_drive        (tx_drive),
+    .codec_driven    (codec_driven),
     .enc_grant       (enc_grant),
     .stream_clk_en   (stream_enable),
     .babble_disabled (babble_disabled),
@@ -1019,6 +1021,9 @@ module hub_repeater_tt #(
     .tx_fs_last   (),
     .tx_fs_bits   ()
   );
+
+  // Keep-alive drive, for the line filters
+  assign codec_driven = {codec3_line_drive != 2'b00, codec2_line_drive != 2'b00, codec1_line_drive != 2'b00};
 
   // The translator's keep-alive drive takes the line over the repeater's drive.
   wire [1:0] dn1_drive;

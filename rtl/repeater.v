@@ -28,6 +28,7 @@ module repeater (
   input  wire [3:1]  babble_clear,
   input  wire [3:1]  chirp_clear,
   input  wire [3:0]  resume_clear,
+  input  wire [3:1]  codec_driven,
   output wire [3:0]  tx_load,
   output wire [15:0] tx_load_data,
   output wire [3:0]  tx_load_valid,
@@ -262,10 +263,13 @@ module repeater (
   wire [3:0] port_driven;
   wire [7:0] line_filtered;
 
+  wire [3:1] line_settled;
+
+  // The keep-alive of a TT drives its port too
   assign port_driven[0] = drive_state[1:0] != DRIVE_RELEASE;
-  assign port_driven[1] = drive_state[3:2] != DRIVE_RELEASE;
-  assign port_driven[2] = drive_state[5:4] != DRIVE_RELEASE;
-  assign port_driven[3] = drive_state[7:6] != DRIVE_RELEASE;
+  assign port_driven[1] = (drive_state[3:2] != DRIVE_RELEASE) | codec_driven[1];
+  assign port_driven[2] = (drive_state[5:4] != DRIVE_RELEASE) | codec_driven[2];
+  assign port_driven[3] = (drive_state[7:6] != DRIVE_RELEASE) | codec_driven[3];
 
   genvar port;
   generate
@@ -297,6 +301,23 @@ module repeater (
           end
         end
       end
+
+      // Set once the filter has taken the line after our drive
+      if (port != 0) begin : g_taken
+        reg line_taken;
+
+        assign line_settled[port] = line_taken;
+
+        always @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            line_taken <= 1'b0;
+          end else if (port_driven[port]) begin
+            line_taken <= 1'b0;
+          end else if ((line_raw == line_last) && (stable_count == 4'd15)) begin
+            line_taken <= 1'b1;
+          end
+        end
+      end
     end
   endgenerate
 
@@ -304,7 +325,8 @@ module repeater (
   // timer measures a device chirp K on the raw line state, otherwise a
   // change of the filtered line between SE0 and not SE0. An enabled HS port
   // idles at SE0, suspended or not, so it never loses connect from the line
-  // state.
+  // state. Connect is not judged while the filter shows our own drive as J,
+  // and the timer restarts once the filter has taken the line again.
   generate
     for (port = 1; port < 4; port = port + 1) begin : g_line_timer
       reg  [8:0] line_timer;
@@ -319,7 +341,7 @@ module repeater (
       assign line_raw = linestate[2 * port + 1:2 * port];
       assign present = line_filtered[2 * port + 1:2 * port] != LINE_SE0;
       assign hold_connect = port_enable[port] & port_hs[port];
-      assign connect_change = (present != connect_q) & ~(connect_q & hold_connect);
+      assign connect_change = line_settled[port] & (present != connect_q) & ~(connect_q & hold_connect);
       assign connect[port] = connect_q;
       assign chirp_seen[port] = chirp_q;
 

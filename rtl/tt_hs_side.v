@@ -178,7 +178,7 @@ module tt_hs_side #(
 
   // Split time-out
   // A SPLIT whose token the decoder no longer routes here is dropped after SPLIT_WAIT_CYCLES. That is longer than
-  // the decoder's window of 128 cycles plus the longest token, so a bound token always finds its SPLIT.
+  // the decoder's window of 55 cycles plus the longest token, so a bound token always finds its SPLIT.
   localparam [7:0] SPLIT_WAIT_CYCLES = 8'd160;
 
   reg  [7:0]            split_wait_count;
