@@ -77,6 +77,7 @@ rule "repair buffers: placement (place)" {^place[0-9]+$} $buffers
 rule "repair buffers: slew, capacitance, fanout (fanout, wire, ...)" {^(fanout|wire|max_cap|max_length|load_slew)[0-9]+$} $buffers
 rule "repair buffers: setup (rebuffer, split)" {^(rebuffer|split)[0-9]+$} $buffers
 rule "repair: setup clones (clone)" {^clone[0-9]+$} $gates
+rule "repair buffers: ECO stage, long wires into setup misses (eco_setup_buffer_)" {^eco_setup_buffer_[0-9]+$} $buffers
 
 # Antenna diodes
 # sram_diode_ names the diodes that the route stage placed beside the SRAM pins, ANTENNA_ those of repair_antennas.
