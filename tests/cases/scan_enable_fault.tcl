@@ -37,7 +37,9 @@ foreach iterm [[lindex $port_buffers 0] getITerms] {
 if {$root_net eq "" || $root_net eq "NULL"} { missed "the scan_en port buffer drives no net" }
 set net_name [$root_net getName]
 
-# Fault: the root net at 200 times its resistance and 40 times its capacitance, in every corner's SPEF
+# Fault: the root net at 400 kohm and 400 fF, in every corner's SPEF
+# Totals, not factors, because the root net's own figures follow the layout: at 90 ohm and 3.5 fF, 200 and 40
+# times left the tree inside its margin.
 # The report reads the SPEF beside the database, so each folder gets a link to the database.
 foreach folder {clean fault} {
   file link -symbolic $work/$folder/pnr/$stage.odb [file normalize $database]
@@ -47,7 +49,7 @@ foreach corner $corners {
   if {![file exists $spef]} { missed "$spef not found" }
   file link -symbolic $work/clean/pnr/${stage}_$corner.spef $spef
   if {[catch {exec $python tests/cases/spef_fault.py $spef $work/fault/pnr/${stage}_$corner.spef --net $net_name \
-      --resistance 200 --capacitance 40} output]} {
+      --total-resistance 400000 --total-capacitance 400} output]} {
     missed "SPEF of $corner not planted: $output"
   }
   puts $output

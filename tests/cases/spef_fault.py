@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a SPEF file with the resistances and capacitances of one net multiplied, for the fault cases."""
+"""Copy of a SPEF file with the resistances and capacitances of one net multiplied or set to totals, for the fault cases."""
 
 import argparse
 import re
@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--resistance", type=float, default=1.0, help="factor on every resistor of the net")
     parser.add_argument("--capacitance", type=float, default=1.0,
                         help="factor on every capacitor of the net, coupling ones included")
+    parser.add_argument("--total-resistance", type=float, help="ohm that the net's resistors sum to, in place of a factor")
+    parser.add_argument("--total-capacitance", type=float, help="fF that the net's capacitors sum to, in place of a factor")
     args = parser.parse_args()
 
     try:
@@ -112,6 +114,12 @@ def main():
             lines = spef.readlines()
         farad = unit(lines, "C_UNIT")
         ohm = unit(lines, "R_UNIT")
+        if args.total_resistance is not None or args.total_capacitance is not None:
+            _, _, figures = plant(lines, args.net, 1.0, 1.0)
+            if args.total_resistance is not None:
+                args.resistance = args.total_resistance / (figures["res_before"] * ohm)
+            if args.total_capacitance is not None:
+                args.capacitance = args.total_capacitance / (figures["cap_before"] * farad * 1e15)
         planted, key, figures = plant(lines, args.net, args.resistance, args.capacitance)
     except (OSError, ValueError) as error:
         print(f"FAIL {args.spef}: {error}")
