@@ -72,7 +72,8 @@ $(BACKEND_PNR)/7_final.gds: $(BACKEND_STAMPS)/gds
 
 # The flow's timing beside sign-off's
 # The routed stage before the ECO and the final one, each in both modes from its own extraction, and the sign-off
-# command's slack check on the same two databases.
+# command's slack check on the same two databases. The stage before the ECO may miss, and the table shows by how
+# much; the final one must pass.
 .PHONY: flow-timing
 flow-timing: $(BACKEND_PNR)/7_final.gds
 	for stage in 6_route 7_final; do for mode in func shift; do \
@@ -82,7 +83,8 @@ flow-timing: $(BACKEND_PNR)/7_final.gds
 	for stage in 6_route 7_final; do \
 	  signoff run signoff/hub_repeater_tt.toml -D stage=$$stage --only slack -j 8 --out $(BUILD)/signoff/slack_$$stage \
 	    > $(BUILD)/signoff/slack_$$stage.log 2>&1 || true; \
-	  tail -1 $(BUILD)/signoff/slack_$$stage.log | grep -q '^SIGNOFF PARTIAL' || { echo "sign-off slack on $$stage did not run"; exit 1; }; \
+	  verdicts=PARTIAL; [ $$stage = 6_route ] && verdicts='PARTIAL|FAIL'; \
+	  tail -1 $(BUILD)/signoff/slack_$$stage.log | grep -Eq "^SIGNOFF ($$verdicts) " || { echo "sign-off slack on $$stage did not run or failed"; exit 1; }; \
 	done
 	cat $(BACKEND_REPORTS)/6_route_*.summary.txt $(BACKEND_REPORTS)/7_final_*.summary.txt
 	$(PYTHON_EXE) scripts/slack_table.py $(BUILD)/signoff/slack_6_route/report.json $(BUILD)/signoff/slack_7_final/report.json
