@@ -43,8 +43,8 @@ package hub_reference;
 
   // SPLIT window in upstream receive edges, from the SPLIT's P_rx_active fall to the
   // token's rise. The outcome between the two bounds is free, and the bench keeps out of it.
-  localparam int SPLIT_TOKEN_KEPT_EDGES = 124;
-  localparam int SPLIT_TOKEN_DROPPED_EDGES = 134;
+  localparam int SPLIT_TOKEN_KEPT_EDGES = 53;
+  localparam int SPLIT_TOKEN_DROPPED_EDGES = 60;
 
   localparam bit [1:0] SPEED_HS = 2'b00;
   localparam bit [1:0] SPEED_FS = 2'b01;

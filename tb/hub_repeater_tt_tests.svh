@@ -1419,7 +1419,8 @@
     tt_entry entries[6];
     int keep_alive;
     int frames;
-    watchdog_ns = 4.0e6;
+    int errors_before;
+    watchdog_ns = 6.0e6;
     bring_up(6, 1);
     ports_to_tt_mode(SPEED_FS, SPEED_FS, SPEED_LS);
     device_clocks(-FS_RATE_TOLERANCE, FS_RATE_TOLERANCE, LS_RATE_TOLERANCE);
@@ -1478,8 +1479,147 @@
     periodic_window_end();
     frame_start_order();
     clear_translators();
+    errors_before = errors;
+    periodic_token_kept();
+    report_misses("periodic_token_kept", errors_before);
+    errors_before = errors;
+    periodic_token_lost_hub_in();
+    report_misses("periodic_token_lost_hub_in", errors_before);
+    clear_translators();
     ports_to_hs();
     warm_up();
+    errors_before = errors;
+    periodic_token_lost_hs_device();
+    report_misses("periodic_token_lost_hs_device", errors_before);
+    clear_translators();
+  endtask
+
+  // Gaps in upstream receive edges from a periodic SPLIT to the first packet of the host's
+  // next transaction, which is never the SPLIT's token. They run from the host's shortest
+  // time after a lost token (88 + 64 + 88 bit times) up to 124, where release 2.1 still bound it.
+  function automatic int lost_token_gap(int count);
+    int ends[3] = '{60, 61, 124};
+    int between[9] = '{63, 66, 71, 77, 85, 94, 103, 112, 120};
+    return count % 2 == 0 ? ends[count / 2 % 3] : between[count / 2 % 9];
+  endfunction
+
+  function automatic usb_packet periodic_start_split(int n, bit [1:0] et);
+    return make_split(HUB_ADDRESS, 1'b0, 7'(n), split_s(n, et, PID_IN, 0), 1'b0, et);
+  endfunction
+
+  task automatic expect_no_descriptor(int n);
+    expect_register(tt_status_address(n), 32'h0, 32'h3f, {"TT descriptors", activity_text()});
+  endtask
+
+  // A periodic IN start-split whose token comes at the last edge of the window still runs
+  task automatic periodic_token_kept();
+    tt_entry entries[2];
+    activity = $sformatf("interrupt and isochronous IN tokens %0d edges after their SPLITs", SPLIT_TOKEN_KEPT_EDGES);
+    wait_uframe_offset(2, 300);
+    dev1.answer(4'd12, PID_DATA0, pattern_bytes(6, 240));
+    dev2.answer(4'd12, PID_DATA0, pattern_bytes(20, 241));
+    host_send(periodic_start_split(1, ET_INTERRUPT), 32, 8, 0);
+    host_send(make_token(PID_IN, 7'd31, 4'd12), 32, SPLIT_TOKEN_KEPT_EDGES, 1);
+    entries[0] = model.last_entry;
+    model.last_entry = null;
+    host_send(periodic_start_split(2, ET_ISO), 32, 8, 0);
+    host_send(make_token(PID_IN, 7'd32, 4'd12), 32, SPLIT_TOKEN_KEPT_EDGES, 1);
+    entries[1] = model.last_entry;
+    model.last_entry = null;
+    wait_all_done(40);
+    if (entries[0] == null || entries[1] == null)
+      fail({"the reference model dropped a start-split", activity_text()});
+    wait_sofs(2);
+    complete_periodic(1, ET_INTERRUPT, PID_IN, 7'd31, 4'd12, entries[0]);
+    complete_periodic(2, ET_ISO, PID_IN, 7'd32, 4'd12, entries[1]);
+    wait_fs_idle(1);
+    wait_fs_idle(2);
+    activity = "";
+  endtask
+
+  // A periodic start-split gets no handshake, so after its lost token the host may send
+  // an IN to the hub as soon as 60 edges later. The hub link answers it with NAK (buffer 1
+  // is empty), and no TT takes it for a start-split.
+  task automatic periodic_token_lost_hub_in();
+    bit [1:0] types[2] = '{ET_INTERRUPT, ET_ISO};
+    int count = 0;
+    int missed = 0;
+    if (model.in_full)
+      fail("buffer 1 holds a frame, so an IN to the hub would not get NAK");
+    for (int n = 1; n < 4; n++) begin
+      foreach (types[t]) begin
+        for (int k = 0; k < 6; k++) begin
+          int gap = lost_token_gap(count);
+          int errors_before = errors;
+          count++;
+          activity = $sformatf("IN to the hub %0d edges after a periodic %s SPLIT to port %0d", gap,
+                               types[t] == ET_ISO ? "isochronous" : "interrupt", n);
+          host_window(gap + 300);
+          host_send(periodic_start_split(n, types[t]), 32, 8, 0);
+          host_send(make_token(PID_IN, HUB_ADDRESS, 4'd1), 32, gap, 1);
+          if (model.last_entry != null)
+            fail({"the reference model bound the IN to the SPLIT", activity_text()});
+          model.last_entry = null;
+          wait_port_done(0, 40);
+          expect_no_descriptor(n);
+          if (errors != errors_before)
+            missed++;
+        end
+      end
+    end
+    note($sformatf("periodic_token_lost_hub_in: %0d of %0d cases missed", missed, count));
+
+    // A descriptor taken by mistake would run in the next microframes
+    wait_sofs(2);
+    activity = "";
+  endtask
+
+  // The same with the ports at high speed and the host's next transaction for a device
+  // behind the repeater: an IN, or an OUT with its data. The device's answer is repeated
+  // upstream, and no TT answers or keeps a descriptor.
+  task automatic periodic_token_lost_hs_device();
+    bit [1:0] types[2] = '{ET_INTERRUPT, ET_ISO};
+    int count = 0;
+    int missed = 0;
+    for (int n = 1; n < 4; n++) begin
+      foreach (types[t]) begin
+        for (int k = 0; k < 4; k++) begin
+          int gap = lost_token_gap(count);
+          int port = (n + k) % 3 + 1;
+          bit is_out = k >= 2;
+          int errors_before = errors;
+          count++;
+          activity = $sformatf("%s to a high-speed device on port %0d %0d edges after a periodic %s SPLIT to port %0d",
+                               is_out ? "OUT" : "IN", port, gap, types[t] == ET_ISO ? "isochronous" : "interrupt", n);
+          host_window(gap + 800);
+          host_send(periodic_start_split(n, types[t]), 32, 8, 0);
+          if (is_out) begin
+            host_send(make_token(PID_OUT, 7'(20 + port), 4'd3), 32, gap, 0);
+            host_send(make_data(PID_DATA0, pattern_bytes(24, 250 + count)), 32, 8, 1);
+          end else begin
+            host_send(make_token(PID_IN, 7'(20 + port), 4'd2), 32, gap, 1);
+          end
+          if (model.last_entry != null)
+            fail({"the reference model bound the token to the SPLIT", activity_text()});
+          model.last_entry = null;
+          wait_port_done(port, 4);
+          if (is_out) begin
+            device_send(port, make_handshake(PID_ACK), 32, 8);
+          end else begin
+            device_send(port, make_data(PID_DATA1, pattern_bytes(16, 250 + count)), 32, 8);
+            wait_port_done(0, 8);
+            host_send(make_handshake(PID_ACK), 32, 8, 1);
+          end
+          wait_all_done(40);
+          expect_no_descriptor(n);
+          if (errors != errors_before)
+            missed++;
+        end
+      end
+    end
+    note($sformatf("periodic_token_lost_hs_device: %0d of %0d cases missed", missed, count));
+    wait_sofs(2);
+    activity = "";
   endtask
 
   // Waits until the given number of cycles past the SOF of a microframe with this number,
