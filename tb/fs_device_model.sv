@@ -180,7 +180,10 @@ module fs_device_model #(
   bit driving = 0;
   bit sending = 0;
   real eop_j_ns = -1.0e9;
-  assign line = level_now;
+
+  // A detached device leaves the line at SE0
+  bit attached = 1;
+  assign line = attached ? level_now : LS_SE0;
 
   task automatic drive_packet(usb_packet packet, real start_ns);
     bit_queue line_bits = fs_line_bits(packet);

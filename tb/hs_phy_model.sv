@@ -30,6 +30,19 @@ module hs_phy_model #(
   bit [1:0] idle_line = LS_SE0;
   bit [1:0] active_line = LS_J;
 
+  // With echo_drive set, the receiver sees the block's own drive state on the line
+  bit echo_drive = 0;
+
+  function automatic bit [1:0] line_now(bit [1:0] far_end);
+    if (echo_drive && tx_linestate === DRIVE_J)
+      return LS_J;
+    if (echo_drive && tx_linestate === DRIVE_K)
+      return LS_K;
+    if (echo_drive && tx_linestate === DRIVE_SE0)
+      return LS_SE0;
+    return far_end;
+  endfunction
+
   task automatic send(hs_stream stream, int gap_cycles = 6);
     send_queue.push_back(stream);
     gap_before.push_back(gap_cycles);
@@ -87,7 +100,7 @@ module hs_phy_model #(
       rx_active <= 1'b1;
       rx_valid <= 1'b1;
       rx_data <= current.nibbles[send_index];
-      rx_linestate <= fs_line_enable ? fs_line : active_line;
+      rx_linestate <= line_now(fs_line_enable ? fs_line : active_line);
       current.times.push_back($realtime + drive_delay_ns);
       send_index++;
       if (send_index == current.nibbles.size()) begin
@@ -99,7 +112,7 @@ module hs_phy_model #(
       rx_active <= 1'b0;
       rx_valid <= 1'b0;
       rx_data <= 4'($urandom);
-      rx_linestate <= fs_line_enable ? fs_line : idle_line;
+      rx_linestate <= line_now(fs_line_enable ? fs_line : idle_line);
       idle_cycles++;
     end
   end

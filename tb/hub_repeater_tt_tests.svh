@@ -513,7 +513,7 @@
   task automatic test_linestate();
     int seen;
     int errors_before;
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 3.0e6;
     bring_up(0);
     warm_up();
 
@@ -642,6 +642,249 @@
     errors_before = errors;
     port_change_in_packet();
     report_misses("port_change_in_packet", errors_before);
+    errors_before = errors;
+    own_drive_no_connect();
+    report_misses("own_drive_no_connect", errors_before);
+  endtask
+
+  // Our own drive on a port without a device: connect must stay 0 through it and after it,
+  // and a device that comes later must still connect
+
+  function automatic void attach_device(int port, bit attached);
+    case (port)
+      1: dev1.attached = attached;
+      2: dev2.attached = attached;
+      default: dev3.attached = attached;
+    endcase
+  endfunction
+
+  function automatic void echo_drive(bit echo);
+    phy_dn1.echo_drive = echo;
+    phy_dn2.echo_drive = echo;
+    phy_dn3.echo_drive = echo;
+  endfunction
+
+  function automatic string echo_text(bit echo);
+    if (echo)
+      return ", drive seen on the line";
+    return "";
+  endfunction
+
+  function automatic string speed_name(bit [1:0] speed);
+    if (speed == SPEED_HS)
+      return "high-speed";
+    if (speed == SPEED_FS)
+      return "full-speed";
+    return "low-speed";
+  endfunction
+
+  // Connect moves only after 300 cycles of a changed line, so reads back to back see every change
+  task automatic watch_connect(bit [3:1] values, int cycles, string what);
+    longint start_cycle = core_cycle;
+    int reads = 0;
+    int wrong[4] = '{0, 0, 0, 0};
+    longint first_wrong[4] = '{0, 0, 0, 0};
+    while (core_cycle < start_cycle + cycles) begin
+      for (int p = 1; p < 4; p++) begin
+        bit [31:0] data;
+        read_register(port_status_address(p), data);
+        if (data[0] !== values[p]) begin
+          if (wrong[p] == 0)
+            first_wrong[p] = core_cycle - start_cycle;
+          wrong[p]++;
+        end
+      end
+      reads++;
+    end
+    for (int p = 1; p < 4; p++)
+      if (wrong[p] != 0)
+        fail($sformatf("%s: PORT%0d_STATUS.connect read %b in %0d of %0d reads over %0d cycles, first at cycle %0d",
+                       what, p, !values[p], wrong[p], reads, cycles, first_wrong[p]));
+  endtask
+
+  // Cycles that a port spent in one drive state from entry first of its drive history on
+  function automatic longint drive_time(int port, int first, bit [1:0] value);
+    bit [1:0] history[$];
+    longint cycles[$];
+    longint total = 0;
+    case (port)
+      0: begin history = phy_up.drive_history; cycles = phy_up.drive_cycles; end
+      1: begin history = phy_dn1.drive_history; cycles = phy_dn1.drive_cycles; end
+      2: begin history = phy_dn2.drive_history; cycles = phy_dn2.drive_cycles; end
+      default: begin history = phy_dn3.drive_history; cycles = phy_dn3.drive_cycles; end
+    endcase
+    for (int i = first; i < history.size(); i++)
+      if (history[i] == value)
+        total += (i + 1 < history.size() ? cycles[i+1] : core_cycle) - cycles[i];
+    return total;
+  endfunction
+
+  function automatic int drive_entries(int port);
+    case (port)
+      0: return phy_up.drive_history.size();
+      1: return phy_dn1.drive_history.size();
+      2: return phy_dn2.drive_history.size();
+      default: return phy_dn3.drive_history.size();
+    endcase
+  endfunction
+
+  // Ports at the given speeds. A full-speed or low-speed device connects from its J and
+  // then leaves; a high-speed port is disabled until its connect has fallen at SE0.
+  task automatic empty_ports(bit [1:0] speeds[4], string what);
+    bit [3:1] present;
+    for (int p = 1; p < 4; p++) begin
+      present[p] = speeds[p] != SPEED_HS;
+      attach_device(p, present[p]);
+      configure_port(p, present[p], speeds[p]);
+    end
+    wait_cycles(450);
+    watch_connect(present, 60, {what, ", a full-speed or low-speed device at J"});
+    for (int p = 1; p < 4; p++)
+      attach_device(p, 0);
+    wait_cycles(450);
+    for (int p = 1; p < 4; p++)
+      if (!present[p])
+        configure_port(p, 1, SPEED_HS);
+    watch_connect(3'b000, 60, {what, ", every port without a device"});
+  endtask
+
+  // Resume from the host with the hub suspended: K on every enabled port while the upstream
+  // K lasts, then SE0 and J on the full-speed and low-speed ports
+  task automatic host_resume(bit [1:0] speeds[4], int k_cycles, bit [3:1] values, string what);
+    int first[4];
+    reg_write(REG_HUB_CTRL, {23'd0, 1'b1, 1'b0, HUB_ADDRESS});
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++)
+      first[p] = drive_entries(p);
+    fork
+      watch_connect(values, k_cycles + 240 + 800, what);
+      begin
+        wait_cycles(30);
+        set_idle_line(0, LS_K);
+        wait_cycles(k_cycles);
+        set_idle_line(0, LS_SE0);
+      end
+    join
+    for (int p = 1; p < 4; p++) begin
+      longint k = drive_time(p, first[p], DRIVE_K);
+      longint se0 = drive_time(p, first[p], DRIVE_SE0);
+      longint j = drive_time(p, first[p], DRIVE_J);
+      bit hs = speeds[p] == SPEED_HS;
+      if (k < k_cycles - 40 || k > k_cycles + 40 || se0 != (hs ? 0 : 160) || j != (hs ? 0 : 80))
+        fail($sformatf("%s: dn%0d drove K %0d, SE0 %0d and J %0d cycles for an upstream K of %0d", what, p, k, se0,
+                       j, k_cycles));
+    end
+    if (drive_time(0, first[0], DRIVE_K) != 0)
+      fail({what, ": K driven upstream, so our own resume was taken for a device's"});
+    expect_register(REG_HUB_EVENT, 32'h2, 32'h1e, {what, ", resume_seen"});
+    reg_write(REG_HUB_EVENT, 32'h1e);
+    reg_write(REG_HUB_CTRL, {24'd0, 1'b0, HUB_ADDRESS});
+  endtask
+
+  task automatic own_drive_no_connect();
+    bit [1:0] rotation[3] = '{SPEED_HS, SPEED_FS, SPEED_LS};
+    int k_lengths[6] = '{400, 900, 650, 520, 780, 900};
+    bit [1:0] speeds[4];
+    string what;
+    sof_running = 0;
+    wait_all_done();
+    for (int p = 1; p < 4; p++)
+      set_idle_line(p, LS_SE0);
+
+    // Resume on empty ports at every speed, with and without the drive seen on the line
+    for (int r = 0; r < 6; r++) begin
+      for (int p = 1; p < 4; p++)
+        speeds[p] = rotation[(p - 1 + r) % 3];
+      what = $sformatf("host resume of %0d cycles, dn1 to dn3 %s, %s and %s without a device%s", k_lengths[r],
+                       speed_name(speeds[1]), speed_name(speeds[2]), speed_name(speeds[3]), echo_text(r >= 3));
+      empty_ports(speeds, what);
+      echo_drive(r >= 3);
+      host_resume(speeds, k_lengths[r], 3'b000, what);
+      echo_drive(0);
+    end
+
+    // Port reset on empty ports, each ending at its speed
+    for (int r = 0; r < 2; r++) begin
+      int first[4];
+      for (int p = 1; p < 4; p++)
+        speeds[p] = rotation[(p + r) % 3];
+      what = $sformatf("port reset, dn1 to dn3 then %s, %s and %s without a device%s", speed_name(speeds[1]),
+                       speed_name(speeds[2]), speed_name(speeds[3]), echo_text(r == 1));
+      empty_ports(speeds, what);
+      echo_drive(r == 1);
+      for (int p = 1; p < 4; p++)
+        first[p] = drive_entries(p);
+      fork
+        watch_connect(3'b000, 1000 + 800, what);
+        begin
+          for (int p = 1; p < 4; p++)
+            reg_write(port_ctrl_address(p), {27'd0, 1'b1, 1'b0, speeds[p], 1'b1});
+          wait_cycles(1000);
+          for (int p = 1; p < 4; p++)
+            configure_port(p, 1, speeds[p]);
+        end
+      join
+      echo_drive(0);
+      for (int p = 1; p < 4; p++)
+        if (drive_time(p, first[p], DRIVE_SE0) < 900)
+          fail($sformatf("%s: dn%0d drove SE0 for %0d cycles", what, p, drive_time(p, first[p], DRIVE_SE0)));
+      for (int p = 1; p < 4; p++)
+        expect_register(port_status_address(p), 32'h0, 32'h2, {what, ", chirp_seen"});
+    end
+
+    // Keep-alive and full-speed SOF at two frame starts, each port once at low speed and once
+    // at full speed. SOFs restart two microframes before a frame start, so the timer locks in time.
+    speeds = '{SPEED_HS, SPEED_LS, SPEED_FS, SPEED_LS};
+    for (int r = 0; r < 2; r++) begin
+      int first[4];
+      int sofs_before[4];
+      what = $sformatf("frame start, dn1 to dn3 %s, %s and %s without a device%s", speed_name(speeds[1]),
+                       speed_name(speeds[2]), speed_name(speeds[3]), echo_text(r == 1));
+      empty_ports(speeds, what);
+      if (r == 0)
+        start_sofs((microframe / 8 + 1) * 8 + 6, 200);
+      else
+        wait_uframe_offset(7, 3000);
+      for (int p = 1; p < 4; p++) begin
+        first[p] = drive_entries(p);
+        sofs_before[p] = fs_sofs[p];
+      end
+      echo_drive(r == 1);
+      while (microframe % 8 != 1)
+        watch_connect(3'b000, 1000, what);
+      watch_connect(3'b000, 1000, what);
+      echo_drive(0);
+      for (int p = 1; p < 4; p++) begin
+        if (speeds[p] == SPEED_FS && fs_sofs[p] == sofs_before[p])
+          fail($sformatf("%s: no full-speed SOF on dn%0d", what, p));
+        if (speeds[p] == SPEED_LS && drive_time(p, first[p], DRIVE_SE0) == 0)
+          fail($sformatf("%s: no keep-alive on dn%0d", what, p));
+      end
+      speeds = '{SPEED_HS, SPEED_FS, SPEED_LS, SPEED_FS};
+    end
+    sof_running = 0;
+    wait_all_done();
+
+    // Devices that come after all this connect, and keep their connect through a resume
+    speeds = '{SPEED_HS, SPEED_FS, SPEED_HS, SPEED_LS};
+    for (int p = 1; p < 4; p++) begin
+      configure_port(p, 1, speeds[p]);
+      attach_device(p, 1);
+      if (speeds[p] == SPEED_HS)
+        set_idle_line(p, LS_J);
+    end
+    wait_cycles(450);
+    watch_connect(3'b111, 60, "devices that connect after our drives");
+    for (int p = 1; p < 4; p++)
+      set_idle_line(p, LS_SE0);
+    watch_connect(3'b111, 400, "high-speed device at SE0 after its connect");
+    host_resume(speeds, 600, 3'b111, "host resume with a device on every port");
+
+    // Back to high-speed operation
+    ports_to_hs();
+    start_sofs(microframe, 100);
+    wait_sofs(1);
+    hs_out(7'd22, 4'd1, pattern_bytes(40, 195));
   endtask
 
   // Microframe timer: interval extremes, a lost SOF, a babbling device
