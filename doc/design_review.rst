@@ -454,9 +454,9 @@ configuration and the release 1.1 layout picture. No flow was run for them.
        check's own read path was never shown to fail.
      - Minor
      - Fixed
-     - The Gray bus, clock tree and scan enable fault cases scale one net's resistance and
-       capacitance in copies of the routed stage's SPEF, which the plain checks read, and the
-       [[fault]] entries plant those copies.
+     - The Gray bus and clock tree fault cases scale one net's resistance and capacitance in
+       copies of the routed stage's SPEF, which the plain checks read, and the scan enable one sets
+       its root net to fixed totals there. The [[fault]] entries plant those copies.
      - Each fault case on release 1.0's layout (Gray spread 0.082 to 2.235 ns, dn2_rx_clk skew
        0.101 to 1.545 ns, scan_en margin 11.283 to -33.027 ns); sign-off's faults check in the
        release run.

@@ -624,7 +624,8 @@ written value. W1C bits are cleared by writing 1, and a written 0 has no effect.
      - RO
      - 0
      - A device is present, from the line state. It is held while the port is in reset or enabled
-       in high-speed mode, suspended or not.
+       in high-speed mode, suspended or not. It is not judged while P_tx_linestate drives the port,
+       nor until the line has been stable for 16 cycles after the drive.
    * -
      -
      - 1

@@ -327,7 +327,10 @@ Port signalling
 
 The repeater filters each port's synchronized line state and takes a new state only once it has
 been stable for 16 cycles. A port that the block drives reads as J until its line has been stable
-for 16 cycles after the drive ends, so our own signalling is never taken for the far end's.
+for 16 cycles after the drive ends, so our own signalling is never taken for the far end's. Such a
+drive is anything on P_tx_linestate: a port reset, resume signalling and a TT's keep-alive. Connect
+is not judged while the block drives the port, and its 300 cycles start again once the filter has
+taken the line after the drive.
 
 Connect and disconnect on a downstream port are taken after 300 cycles (2.5 us) of a changed line
 between SE0 and not SE0. A high-speed device idles at SE0, and after its bus goes idle it keeps
@@ -446,17 +449,18 @@ The decoder marks each packet with its target:
    * - SOF, or any other packet
      - None, and the target is cleared
 
-The host sends a SPLIT's token at most 192 bit times (48 cycles) after the SPLIT. When the token is
-lost and the host waits for a handshake, its next packet comes only after the host's time-out of at
-least 736 bit times (184 cycles) from the token's end. The decoder's SPLIT window lies between the
-two. It starts with the SPLIT's end and closes 128 cycles later unless a packet has started by
-then. For verification the window is counted in P_rx_clk edges of the upstream port, from the
-first edge that samples P_rx_active low after the SPLIT to the first that samples it high for the
-token. A token that rises at most 124 edges after the SPLIT's fall is taken as the SPLIT's token,
-and one that rises 134 or more edges after it is routed as if no SPLIT had come. Between the two
-the outcome is free. A TT that got a SPLIT and no token drops the SPLIT 160 cycles later. Note that
-a periodic IN start-split has no handshake, so when its token is lost the host may start the next
-transaction within the window, and that transaction's token is then taken for the SPLIT's.
+The host sends a SPLIT's token at most 192 bit times (48 cycles) after the SPLIT. A periodic
+start-split gets no handshake, so when its token is lost the host goes straight on, and its next
+transaction starts at least 240 bit times (60 cycles) after the SPLIT: two of its 88 bit time
+packet gaps around the 64 bit times of the lost token. The decoder's SPLIT window lies between the
+two. It starts with the SPLIT's end and closes 55 cycles later unless a packet has started by then.
+For verification the window is counted in P_rx_clk edges of the upstream port, from the first edge
+that samples P_rx_active low after the SPLIT to the first that samples it high for the token. A
+token that rises at most 53 edges after the SPLIT's fall is taken as the SPLIT's token, which
+leaves 5 edges for a SYNC that lost 20 bits on its way from the host, and one that rises 60 or more
+edges after it is routed as if no SPLIT had come. Between the two the outcome is free. A TT that
+got a SPLIT and no token drops the SPLIT 160 cycles later. A bound token reaches the TT at most 72
+cycles after the TT took its SPLIT.
 
 The encoder keeps the line at J while idle. A packet is a SYNC of 32 bits (31 zeros and a one
 before NRZI, KJKJ...KK on the line), the PID, the payload with its CRC16 for data PIDs, and the EOP,
