@@ -172,44 +172,44 @@ set_input_delay 0.1000 -clock [get_clocks {dn3_rx_clk}] -min -add_delay [get_por
 set_input_delay 4.2000 -clock [get_clocks {dn3_rx_clk}] -max -add_delay [get_ports {dn3_rx_linestate[1]}]
 set_input_delay 0.1000 -clock [get_clocks {dn3_rx_clk}] -min -add_delay [get_ports {dn3_rx_valid}]
 set_input_delay 4.2000 -clock [get_clocks {dn3_rx_clk}] -max -add_delay [get_ports {dn3_rx_valid}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[0]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[0]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[1]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[1]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[2]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[2]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[3]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[3]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[4]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[4]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[5]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[5]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[6]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[6]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[7]}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_data[7]}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_last}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_last}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_valid}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_valid}]
-set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_ready}]
-set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[0]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[0]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[1]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[1]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[2]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[2]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[3]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[3]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[4]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[4]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[5]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[5]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[6]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[6]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[7]}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_data[7]}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_last}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_last}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_valid}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_valid}]
+set_input_delay 0.1000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_ready}]
+set_input_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
 set_input_delay 0.1000 -clock [get_clocks {up_rx_clk}] -min -add_delay [get_ports {up_rx_active}]
 set_input_delay 4.2000 -clock [get_clocks {up_rx_clk}] -max -add_delay [get_ports {up_rx_active}]
 set_input_delay 0.1000 -clock [get_clocks {up_rx_clk}] -min -add_delay [get_ports {up_rx_data[0]}]
@@ -438,44 +438,44 @@ set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_port
 set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {dn3_tx_suspend}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {dn3_tx_valid}]
 set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {dn3_tx_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_ready}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_in_ready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[0]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[1]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[2]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[3]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[4]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[5]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[6]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[7]}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_last}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_last}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_valid}]
-set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {hc_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_tt1.u_cs_port.addr_q[0]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_ready}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_in_ready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[0]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[1]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[2]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[3]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[4]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[5]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[6]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[7]}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_last}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_last}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_valid}]
+set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {hc_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 2.0833 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_frame_timer.eof2$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {up_tx_data[0]}]
 set_output_delay 3.3000 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {up_tx_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {up_tx_data[1]}]
@@ -736,22 +736,22 @@ set_max_delay -ignore_clock_latency\
            [get_ports {dn2_rx_rst_n}]\
            [get_ports {dn3_rx_rst_n}]\
            [get_ports {up_rx_rst_n}]\
-           [get_cells {scan_lockup_1_0}]\
-           [get_cells {scan_lockup_2_1}]\
-           [get_cells {scan_lockup_4_2}]\
-           [get_cells {scan_lockup_5_10}]\
-           [get_cells {scan_lockup_5_11}]\
-           [get_cells {scan_lockup_5_12}]\
+           [get_cells {scan_lockup_0_0}]\
+           [get_cells {scan_lockup_0_1}]\
+           [get_cells {scan_lockup_0_10}]\
+           [get_cells {scan_lockup_0_2}]\
+           [get_cells {scan_lockup_0_3}]\
+           [get_cells {scan_lockup_0_4}]\
+           [get_cells {scan_lockup_0_5}]\
+           [get_cells {scan_lockup_0_6}]\
+           [get_cells {scan_lockup_0_7}]\
+           [get_cells {scan_lockup_0_8}]\
+           [get_cells {scan_lockup_0_9}]\
+           [get_cells {scan_lockup_2_11}]\
+           [get_cells {scan_lockup_4_12}]\
            [get_cells {scan_lockup_5_13}]\
            [get_cells {scan_lockup_5_14}]\
            [get_cells {scan_lockup_5_15}]\
-           [get_cells {scan_lockup_5_3}]\
-           [get_cells {scan_lockup_5_4}]\
-           [get_cells {scan_lockup_5_5}]\
-           [get_cells {scan_lockup_5_6}]\
-           [get_cells {scan_lockup_5_7}]\
-           [get_cells {scan_lockup_5_8}]\
-           [get_cells {scan_lockup_5_9}]\
            [get_cells {scan_lockup_6_16}]] 4.0000
 set_max_delay -ignore_clock_latency\
     -to [list [get_pins {u_apb_regs.u_acknowledge_sync.u_stage1/D}]\
@@ -1032,22 +1032,22 @@ set_false_path -hold\
            [get_ports {dn2_rx_rst_n}]\
            [get_ports {dn3_rx_rst_n}]\
            [get_ports {up_rx_rst_n}]\
-           [get_cells {scan_lockup_1_0}]\
-           [get_cells {scan_lockup_2_1}]\
-           [get_cells {scan_lockup_4_2}]\
-           [get_cells {scan_lockup_5_10}]\
-           [get_cells {scan_lockup_5_11}]\
-           [get_cells {scan_lockup_5_12}]\
+           [get_cells {scan_lockup_0_0}]\
+           [get_cells {scan_lockup_0_1}]\
+           [get_cells {scan_lockup_0_10}]\
+           [get_cells {scan_lockup_0_2}]\
+           [get_cells {scan_lockup_0_3}]\
+           [get_cells {scan_lockup_0_4}]\
+           [get_cells {scan_lockup_0_5}]\
+           [get_cells {scan_lockup_0_6}]\
+           [get_cells {scan_lockup_0_7}]\
+           [get_cells {scan_lockup_0_8}]\
+           [get_cells {scan_lockup_0_9}]\
+           [get_cells {scan_lockup_2_11}]\
+           [get_cells {scan_lockup_4_12}]\
            [get_cells {scan_lockup_5_13}]\
            [get_cells {scan_lockup_5_14}]\
            [get_cells {scan_lockup_5_15}]\
-           [get_cells {scan_lockup_5_3}]\
-           [get_cells {scan_lockup_5_4}]\
-           [get_cells {scan_lockup_5_5}]\
-           [get_cells {scan_lockup_5_6}]\
-           [get_cells {scan_lockup_5_7}]\
-           [get_cells {scan_lockup_5_8}]\
-           [get_cells {scan_lockup_5_9}]\
            [get_cells {scan_lockup_6_16}]]
 set_false_path -hold\
     -to [list [get_pins {u_apb_regs.u_acknowledge_sync.u_stage1/D}]\
