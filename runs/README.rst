@@ -372,3 +372,15 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck, with density), 0 (router)
      - 43,748 placed, 882,156 um2
+   * - `release-2.2-dev <release_2_2_dev.rst>`_
+     - 6828d96 RTL, ebfb8c5 flow
+     - Release 2.2's RTL (two mends), synthesis to views, the ECO stage's long-wire buffer after a
+       first final layout at -0.543 ns, our scripts all passing after four script and make file
+       changes, ``signoff run --record`` (30 checks passed, rebuilt failed on the hand-off views
+       copied in during the run and passed alone; runs/signoff.csv)
+     - +0.051 (func), +2.477 (shift)
+     - 0
+     - +0.188 slow, +0.094 typ, +0.041 fast (func); +0.041 fast (shift)
+     - 0
+     - 0 (deck), 0 (router)
+     - 43,613 placed, 26,330 logic
