@@ -101,7 +101,7 @@ Test
 The block has full scan, with eight chains on scan_in[7:0] and scan_out[7:0], no compression and
 no memory BIST. Every flop is a scan flop (sg13g2_sdfrbpq and sg13g2_sdfrbp), and
 the chains are stitched by clock tree and location after global placement. The figures below are
-release 2.1's, from the flow's stitching report (run release-2.1-dev).
+release 2.2's, from the flow's stitching report (run release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +115,13 @@ release 2.1's, from the flow's stitching report (run release-2.1-dev).
    * - 0
      - scan_in[0]
      - scan_out[0]
-     - 839
-     - 0
+     - 840
+     - 11
    * - 1
      - scan_in[1]
      - scan_out[1]
-     - 839
-     - 1
+     - 840
+     - 0
    * - 2
      - scan_in[2]
      - scan_out[2]
@@ -141,7 +141,7 @@ release 2.1's, from the flow's stitching report (run release-2.1-dev).
      - scan_in[5]
      - scan_out[5]
      - 839
-     - 13
+     - 3
    * - 6
      - scan_in[6]
      - scan_out[6]
@@ -150,19 +150,19 @@ release 2.1's, from the flow's stitching report (run release-2.1-dev).
    * - 7
      - scan_in[7]
      - scan_out[7]
-     - 838
+     - 839
      - 0
    * - Total
      -
      -
-     - 6,711
+     - 6,714
      - 17
 
-A load therefore takes 839 shift cycles, 33.6 us at 25 MHz. Release 2.0 needed 834 and release 1.1
-needed 1,019. Every chain of release 2.1 was stitched again, so patterns for release 2.0 or earlier
-do not fit release 2.1 and must be generated again from its scan chain description. Every chain
-begins and ends on core_clk flops. The 326 flops of the receive and APB trees all sit in the middle
-of chain 5, which is why it holds 13 of the 17 lockup latches. Wherever a chain passes from one clock tree to another, a lockup latch
+A load therefore takes 840 shift cycles, 33.6 us at 25 MHz. Release 2.1 needed 839, release 2.0
+834 and release 1.1 1,019. Every chain of release 2.2 was stitched again, so patterns for release
+2.1 or earlier do not fit release 2.2 and must be generated again from its scan chain description.
+Every chain begins and ends on core_clk flops. The 326 flops of the receive and APB trees all sit in
+the middle of chain 0, which is why it holds 11 of the 17 lockup latches. Wherever a chain passes from one clock tree to another, a lockup latch
 (sg13g2_dllrq_1) follows the last flop of the first tree. It is open while that flop's clock is low
 and holds the bit through the high phase, so skew between the two trees cannot cause a
 shift-through. The latches add no shift cycle. A synchronizer's two stages always sit next to each
@@ -202,19 +202,19 @@ reset pins in test. To leave test, assert core_rst_n, apb_presetn and every P_rx
 test_mode, and then release the resets.
 
 scan_en is not timed as a signal. It is held constant in both modes of the SDC, and reaches the
-6,711 scan enables of release 2.1 through a buffer tree of 1.546 to 4.803 ns at the slow corner and
-0.544 to 1.721 ns at the fast corner, with the SDC's 5% derates (make scan-enable-report on release
-2.1's layout with its extracted parasitics, run release-2.1-dev). To avoid a race with the clock,
+6,714 scan enables of release 2.2 through a buffer tree of 1.361 to 5.898 ns at the slow corner and
+0.478 to 2.125 ns at the fast corner, with the SDC's 5% derates (make scan-enable-report on release
+2.2's layout with its extracted parasitics, run release-2.2-dev). To avoid a race with the clock,
 the tester must change scan_en only on a falling edge of core_clk, which leaves 20 ns before the
 next rising edge. The report checks that the longest delay, the enable pin's setup time and the
-shift uncertainty fit in those 20 ns less the clock's arrival spread, which leaves 12.085 ns at the
+shift uncertainty fit in those 20 ns less the clock's arrival spread, which leaves 11.046 ns at the
 slow corner. Every release's record gives its own figures.
 
 The scan ports are timed against core_clk in both modes, with a quarter of the 40 ns period
 outside the block on each side, counted from the clock's mean arrival at the block's registers.
 scan_in may change up to 10 ns after a rising edge of core_clk. scan_out is valid 10 ns before the
 next rising edge and holds until that edge. In run release-2 scan_out settled at most
-4.03 ns after the rising edge at the core_clk pin (slow corner). Release 2.1's Liberty views (see
+4.03 ns after the rising edge at the core_clk pin (slow corner). Release 2.2's Liberty views (see
 Hand-off views) give the scan_out arcs of its own layout.
 
 During shift and capture the tester must hold:
@@ -247,8 +247,8 @@ Capture
 ~~~~~~~
 
 In capture every domain is clocked from the core_clk pin, so one capture pulse captures in all of
-them. ATPG should see a single capture clock. The flop counts below are release 2.1's, from the
-stitching report (run release-2.1-dev).
+them. ATPG should see a single capture clock. The flop counts below are release 2.2's, from the
+stitching report (run release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +258,9 @@ stitching report (run release-2.1-dev).
      - Trees, all fed from core_clk in test
      - Scan flops
    * - core_clk
-     - The ungated tree (272), stream_clk (36), codec_clk (299), link_clk (696), regs_clk (78)
+     - The ungated tree (275), stream_clk (36), codec_clk (299), link_clk (696), regs_clk (78)
        and the three TT gates (1,668 each)
-     - 6,385
+     - 6,388
    * - up_rx_clk, dn1_rx_clk to dn3_rx_clk
      - The ungated branch (8) and the EB gate (61) of each port, behind its clock_mux
      - 4 x 69
@@ -272,15 +272,15 @@ The shift mode of the SDC also times capture. The kit's scan flops have uncondit
 hold arcs on D as well as on SCD, so sign-off's shift mode times the functional paths at 40 ns on
 the single clock too, the crossings between domains included. A timing session on the release-2
 layout showed the D pins and the synchronizers' first stages among its endpoints. Sign-off in run
-release-2.1-dev gives +3.081 ns of setup in shift and +0.163 ns of hold at the slow corner
-(+0.031 ns at the fast corner). No mode times capture at 120 MHz, so only slow-speed (stuck-at) patterns are
+release-2.2-dev gives +2.477 ns of setup in shift and +0.188 ns of hold at the slow corner
+(+0.041 ns at the fast corner). No mode times capture at 120 MHz, so only slow-speed (stuck-at) patterns are
 supported. The SRAMs are black boxes to the chains. Their inputs are driven and their outputs
 captured by chain flops, so ATPG should treat A_DOUT as unknown unless it models the SRAMs.
 
 The chains are checked by ``make scan-shift``. It traces each chain in the final netlist from
 scan_in to scan_out and then shifts a walking 1, a walking 0, 0101, 0011 and a pseudo-random stream
 through all eight chains at once (Verilator, zero delay, the kit's cell functions). On release
-2.1's final netlist (run release-2.1-dev) the shift took 5,194 cycles, every chain had the length
+2.2's final netlist (run release-2.2-dev) the shift took 5,200 cycles, every chain had the length
 and end flops of the stitching report, and there were 0 mismatches. Capture and ATPG patterns were
 not simulated.
 
@@ -372,7 +372,7 @@ chip.
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.1 carries 800 spare cells for metal-only ECOs, in 32 groups of 25 on an 8 x 4 grid between
+Release 2.2 carries 800 spare cells for metal-only ECOs, in 32 groups of 25 on an 8 x 4 grid between
 the macro rows (a pitch of 237.4 um across and 209.4 um up). Each group holds two scan flops
 (sg13g2_sdfrbpq_1), a clock gate (sg13g2_slgcp_1), a clock leaf buffer (sg13g2_buf_16), two buf_2,
 two mux2, three nand2, three nor2, two inverters, an xor2, an a21oi and an o21ai, with their own five
@@ -529,7 +529,7 @@ Antennas
 ~~~~~~~~
 
 Inside the block every net passes the kit's antenna rules (sign-off antenna check, run
-release-2.1-dev). Release 2.1's layout holds 192 diodes (sg13g2_antennanp), all placed by the flow's
+release-2.1-dev). Release 2.2's layout holds 186 diodes (sg13g2_antennanp), all placed by the flow's
 antenna repair where the rule needs them (make cell-classes). The SRAMs' LEF views carry the kit's antenna figures, so their nets are
 checked and repaired like any other.
 
@@ -565,7 +565,7 @@ protects the chip's wire.
 Fill
 ~~~~
 
-The block carries filler cells in every free site (sg13g2_fill, 92,805 in release 2.1) and no decap
+The block carries filler cells in every free site (sg13g2_fill, 92,845 in release 2.2) and no decap
 cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) where they were
 placed. Release 2.1 also carries its own fill, so the chip needs to add none over the block.
 
@@ -688,61 +688,80 @@ What the chip must provide
 * A diode or an antenna check of its own on every wire that ends at a block input pin.
 * The density check of the whole chip, with the block's own fill in it (see Fill).
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is a new layout of the block, built whole from synthesis of release 2.0's RTL with nine
-faults mended (specification, section Known limitations). Ports, pins, pin order, outline, LEF
-footprint, clocks, modes, SDC, port budgets and limits are those of releases 1.1 and 2.0, and the
-hub link behaves as in release 1.1 (see What the chip must provide). make footprint compares the
-abstract LEF and the pin map with release 1.1's. Release 2.0 was the first new layout after release
-1.1, with release 1.1's function in the RTL. For the chip the following changes (release 2.1 from
-run release-2.1-dev).
+Release 2.2 is a new layout of the block, built whole from synthesis of release 2.1's RTL with two
+mends. The decoder's SPLIT window closes 55 cycles after the SPLIT's end instead of 128, so that
+after a lost periodic start-split token the token of the host's next transaction is no longer taken
+for the SPLIT's (specification, section Decoder and encoder). Connect is no longer judged on a
+downstream port while P_tx_linestate drives it, so the block's own drive on a port without a device
+(a port reset, resume or a TT's keep-alive) can no longer set PORTn_STATUS.connect (specification,
+section Port signalling). Ports, pins, pin order, outline, LEF footprint, clocks, modes,
+constraints, port budgets and limits are those of releases 1.1 to 2.1, and the hub link behaves as
+in release 1.1 (see What the chip must provide). make footprint compares the abstract LEF and the
+pin map with release 1.1's. Release 2.0 was the first new layout after release 1.1, with release
+1.1's function in the RTL, and release 2.1 mended nine of its faults. The flow's ECO stage now also
+buffers a long net into a setup miss that repair leaves, which put one buf_4 on the enable of the
+link clock gate in release 2.2. For the chip the following changes (release 2.2 from run
+release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
 
    * - Item
      - Release 1.1
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Spare cells
      - None
      - 800 in 32 groups, for metal-only ECOs (see Spare cells)
+     - As release 2.0
      - As release 2.0
    * - Fill
      - None, the chip had to add it
      - Metal, TopMetal and Activ fill drawn in the block (see Fill)
      - As release 2.0
+     - As release 2.0
    * - Density
      - Not checked in the block
      - Checked by sign-off's DRC with the kit's density rules
      - As release 2.0, 0 markers
+     - Not yet measured
    * - Shift cycles per load (longest chain)
      - 1,019, 40.8 us at 25 MHz
      - 834, 33.4 us at 25 MHz, all chains within one flop (see Test)
      - 839, 33.6 us at 25 MHz, all chains within one flop
+     - 840, 33.6 us at 25 MHz, all chains within one flop
    * - Receive tree insertion to the latest sink, slow corner
      - 1.44 to 1.71 ns
      - 1.13 to 1.20 ns
      - 1.13 to 1.23 ns
+     - 1.14 to 1.29 ns
    * - core_clk insertion, slow corner
      - 1.943 to 2.442 ns
      - 2.069 to 2.455 ns
      - 2.153 to 2.558 ns
+     - 2.089 to 2.447 ns
    * - Func setup and hold slack, slow and fast corners
      - setup +0.068 ns; hold +0.106, +0.066, +0.032 ns (slow, typical, fast)
      - setup +0.299 ns; hold +0.093, +0.063, +0.038 ns
      - setup +0.099 ns; hold +0.137, +0.090, +0.031 ns
+     - setup +0.051 ns; hold +0.188, +0.094, +0.041 ns
    * - Shift setup and hold slack
      - setup +3.132 ns; hold +0.123, +0.066, +0.032 ns
      - setup +2.991 ns; hold +0.140, +0.077, +0.013 ns
      - setup +3.081 ns; hold +0.163, +0.089, +0.031 ns
+     - setup +2.477 ns; hold +0.188, +0.095, +0.041 ns
    * - Power, idle and load window, typical corner
      - 4.761 and 37.851 mW
      - 4.684 and 37.739 mW
      - 4.502 and 38.802 mW
+     - Not yet measured
 
-Patterns made for release 2.0 or earlier do not fit release 2.1, because every chain was stitched
-again. The views in handoff/ are release 2.1's, and release 1.1's stay in handoff/release_1_1.
+Patterns made for release 2.1 or earlier do not fit release 2.2, because every chain was stitched
+again. Release 2.2's Liberty models, its SDC for each mode (whose port delays name reference pins of
+the new netlist) and its scan chain description are written from its own layout and replace release
+2.1's. Its abstract LEF and pin map are release 1.1's, which stay in handoff/release_1_1.

@@ -5,11 +5,14 @@ hub_repeater_tt connects to four PHYs, the hub controller, an APB master and the
 The PHY ports carry the prefix up\_ for the upstream port (port 0) and dn1\_ to dn3\_ for the
 downstream ports (ports 1 to 3). Below, P stands for any of up, dn1, dn2 and dn3, and N for 1 to 3.
 Vectors indexed by port, such as HUB_EVENT.resume_seen, use this numbering. The design behind these
-ports is in `Specification <specification.rst>`_. Release 2.1 has the ports and registers of
-releases 1.1 and 2.0, and this document describes its behaviour. It differs from release 2.0 only
-by the nine mends that the `Release notes <release_notes.rst>`_ list. Release 1.0 has the same
-ports and registers, and differs also in how the hub link handles a SETUP and the response that a
-SETUP aborts, as noted under Hub controller link.
+ports is in `Specification <specification.rst>`_. Release 2.2 has the ports and registers of
+releases 1.1 to 2.1, and this document describes its behaviour. It differs from release 2.1 only in
+PORTn_STATUS.connect, which is not judged while P_tx_linestate drives the port, and in the SPLIT
+window, which closes 55 cycles after the SPLIT's end instead of 128 (Specification, Decoder and
+encoder). Release 2.1 differs from release 2.0 by the nine mends that the `Release notes
+<release_notes.rst>`_ list. Release 1.0 has the same ports and registers, and differs also in how
+the hub link handles a SETUP and the response that a SETUP aborts, as noted under Hub controller
+link.
 
 Top-level ports
 ---------------
@@ -474,7 +477,7 @@ the controller as follows (Specification, Hub controller link):
 Note that release 1.0, which has the same ports and registers, differs here. It stored a SETUP in
 buffer 0 like an OUT and answered it NAK while buffer 0 held a frame that had not been taken, which
 USB does not allow (Specification, Known limitations). It had no SETUP slots and no discard on
-hc_in. Releases 1.1 and 2.0 behave as described above.
+hc_in. Releases 1.1, 2.0 and 2.1 behave as described above.
 
 APB
 ---

@@ -556,7 +556,7 @@ Release 1.0 stored a SETUP in buffer 0 like an OUT, so it answered a SETUP with 
 held a packet that the controller had not taken, which USB does not allow. That happened only when
 the controller held hc_out_ready low from one transaction to the next, so a controller of release
 1.0 must take each frame promptly (see `Integration <integration.rst>`_). Release 1.0 also had no
-discard on the IN side. Releases 1.1, 2.0 and 2.1 follow the rules in this section. Release 1.1
+discard on the IN side. Releases 1.1, 2.0, 2.1 and 2.2 follow the rules in this section. Release 1.1
 brought them in as an ECO on release 1.0's layout, and from release 2.0 on they are part of the RTL.
 
 In release 1.0's unit testbench the hub's answer began at most 17.5 cycles after the last nibble of
@@ -736,7 +736,7 @@ and capture flops cannot share one leaf, so the skew between their leaves adds t
 to 3 delay cells on each of the 531 timed inputs of the seven macros (enables, address, data and bit
 mask), which is 1,100 to 1,600 cells, and they count in the instance total. The 224 bit-mask inputs
 are tied to 1 and have no timing path, so only 307 inputs need the cells, and the count after hold
-repair comes out below the budget (531 hold cells on 296 inputs in run release-2.1-dev, 1.8 a pin).
+repair comes out below the budget (539 hold cells on 295 inputs in run release-2.2-dev, 1.8 a pin).
 At global placement, before any hold repair, the worst hold slack is -0.469 ns, and every failing
 endpoint is an SRAM data or address input.
 
@@ -838,13 +838,13 @@ is placed wherever a chain crosses from one tree to another. A synchronizer's tw
 together, so no chain ends on a first stage, because that flop must drive only its second stage and
 keep the whole cycle to settle. A pair that falls on a cut moves the cut by one flop.
 
-In release 2.1 chains 0 to 6 hold 839 flops each and chain 7 holds 838 (6,711), with 17 lockup
-latches (0, 1, 1, 0, 1, 13, 1 and 0 in chains 0 to 7). Chain 5 hosts the receive and APB trees, so it
-has 13 of the latches (run release-2.1-dev). A load is 839 shift cycles. Release 2.0 had chains of
-833 and 834 flops (6,666) with 17 latches, release 1.0 had chains of 806 to 809 cells with 25
-latches, and release 1.1's ECO had put its 212 new flops on chain 0, which grew to 1,019. The
-floorplan check holds the chain lengths within 1% of each other and both ends of every chain on
-core_clk.
+In release 2.2 chains 0 and 1 hold 840 flops each and chains 2 to 7 hold 839 (6,714), with 17
+lockup latches (11, 0, 1, 0, 1, 3, 1 and 0 in chains 0 to 7). Chain 0 hosts the receive and APB
+trees, so it has 11 of the latches (run release-2.2-dev). A load is 840 shift cycles. Release 2.1
+had chains of 838 and 839 flops (6,711) and release 2.0 chains of 833 and 834 flops (6,666), both
+with 17 latches. Release 1.0 had chains of 806 to 809 cells with 25 latches, and release 1.1's ECO
+had put its 212 new flops on chain 0, which grew to 1,019. The floorplan check holds the chain
+lengths within 1% of each other and both ends of every chain on core_clk.
 
 In the functional mode the constraints bound every path from a lockup latch like a crossing, with
 no hold check, and some of those paths end on a flop of the latch's own clock. They carry nothing
@@ -914,8 +914,10 @@ read_slang and synthesized alone with synth -top and the parameters that the top
 kit cells and SRAM macros as Liberty blackboxes, and every flop (a kit sg13g2_dfrbpq_1 too) is
 counted by the clock that reaches its clock pin. Of the gated flops of an rx_port, 61 sit behind its
 EB gate and 4 on the stream gate. Of those of u_apb_regs, 42 sit behind the APB gate and 78 on the
-registers gate. The synthesis of run release-2.1-dev has 6,711 flops, 19 fewer than the sum of the
-units.
+registers gate. The unit counts were taken on release 2.1's RTL, whose synthesis (run
+release-2.1-dev) had 6,711 flops, 19 fewer than their sum. The synthesis of run release-2.2-dev has
+6,714, and the three more flops are on the ungated core_clk tree (275 flops in its stitching report
+against 272).
 
 .. list-table::
    :header-rows: 1
@@ -1025,11 +1027,11 @@ had 32,949 cells (after ABC's 12,710 buffers were removed), of them 6,454 flip-f
    * - Die, with 20.16 um east and west and 22.68 um north and south for the ring
      - 1,939.68 x 1,311.66 um
 
-Release 1.1's hub link change and release 2.1's mends reached the RTL after the freeze, and the
-spare cells came with release 2.0, so release 2.1 is placed on the unchanged outline at a slightly
-higher utilization. The same derivation on the netlists of releases 2.0 and 2.1 gives the figures
-below (runs release-2.0-dev and release-2.1-dev). The hub link change adds about one point, the
-mends add 0.2 of a point, and the spare cells add another half point on top.
+Release 1.1's hub link change and the mends of releases 2.1 and 2.2 reached the RTL after the
+freeze, and the spare cells came with release 2.0, so release 2.2 is placed on the unchanged outline
+at a slightly higher utilization. The same derivation on the netlists of releases 2.0 and 2.2 gives
+the figures below (runs release-2.0-dev and release-2.2-dev). The hub link change adds about one
+point, the mends add 0.2 of a point, and the spare cells add another half point on top.
 
 .. list-table::
    :header-rows: 1
@@ -1038,19 +1040,19 @@ mends add 0.2 of a point, and the spare cells add another half point on top.
    * - Step
      - RTL freeze
      - Release 2.0
-     - Release 2.1
+     - Release 2.2
    * - Cells, synthesized (flip-flops)
      - 32,949 (6,454)
      - 33,562 (6,666)
-     - 33,918 (6,711)
+     - 33,875 (6,714)
    * - Standard cells, synthesized
      - 628,610 um2
      - 646,315 um2
-     - 648,721 um2
+     - 648,722 um2
    * - Scan growth
      - 93,681 um2
      - 96,758 um2
-     - 97,412 um2
+     - 97,455 um2
    * - Utilization of the fixed core, with the macros
      - 0.520
      - 0.528
@@ -1063,7 +1065,7 @@ mends add 0.2 of a point, and the spare cells add another half point on top.
 The floorplan check therefore holds the planned cells to 0.53 +- 0.01 of the core. The planned cells
 are those of the netlist and the macros, without the port, repair, hold and lockup cells that the
 flow adds later. The check counts the spare cells apart, in their groups, and fails when a group is
-missing or a spare cell is not fixed. In run release-2.1-dev it read 0.530 planned and 0.552 as
+missing or a spare cell is not fixed. In run release-2.2-dev it read 0.530 planned and 0.552 as
 placed.
 
 ::
@@ -1124,7 +1126,7 @@ Instances
 
 make cell-classes counts the final database's instances by the cell master and the name prefix
 that each flow step gives its cells, and fails on any instance that falls in no class. The figures
-are from release 2.1's final database (run release-2.1-dev).
+are from release 2.2's final database (run release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
@@ -1134,31 +1136,34 @@ are from release 2.1's final database (run release-2.1-dev).
      - Count
      - Reason
    * - Logic cells
-     - 26,376
+     - 26,330
      - The synthesized function
    * - Scan flops, lockup latches
-     - 6,711, 17
+     - 6,714, 17
      - Every register is a scan flop, and a latch sits where a chain changes tree
    * - Clock tree: the builder's buffers and dummy loads
-     - 1,109, 116
+     - 1,104, 123
      - Fanout limit of 8 and the builder's balance
    * - Clock tree: root buffers, split buffers, relays, gates, muxes
-     - 2, 0, 21, 12, 5
+     - 2, 0, 20, 12, 5
      - The trunks, nets over 8 loads, sinks over 250 um from their leaf, the clock gates and the test clock muxes
    * - Clock tree: receive root and leaf buffers (rx_root, rx_leaf)
      - 36
      - The second root buffer of an EB gate with over 64 sinks, and leaves of at most 8 EB sinks
    * - Clock tree: skew-balance delay cells
-     - 595
+     - 508
      - Trees balanced against one another (Clock trees)
    * - Hold cells
-     - 691
+     - 718
      - Ahead of SRAM inputs (Hold budgets), on the receive inputs and on scan paths
    * - Repair buffers: placement, slew and capacitance, setup
-     - 4,629, 1,399, 0
-     - Timing-driven placement's buffering and the electrical limits
+     - 4,620, 1,369, 11
+     - Timing-driven placement's buffering, the electrical limits and setup repair
+   * - ECO stage: buffer on a long net into a setup miss
+     - 1
+     - A buf_4 beside the driver of u_cg_link's enable, the one endpoint still missing setup after repair
    * - Antenna diodes
-     - 192
+     - 186
      - Placed by antenna repair where the kit's rule needs them
    * - Tie cells
      - 823
@@ -1173,8 +1178,8 @@ are from release 2.1's final database (run release-2.1-dev).
      - 7
      -
    * - Placed instances
-     - 43,748
-     - Filler cells apart, 92,805 of them
+     - 43,613
+     - Filler cells apart, 92,845 of them
 
 Spare cells
 ~~~~~~~~~~~
@@ -1183,7 +1188,7 @@ The block carries 800 spare cells so that a later fix can be made as a metal-onl
 32 groups of 25 on an 8 x 4 grid between the macro rows, each group at the centre of its grid cell.
 The grid spans the full core width and the band from 237.0 to 1,074.6 um, which is the room between
 the macro rows less the halos and the soft keep-outs in front of the SRAM pins, so the pitch is
-237.4 um across and 209.4 um up (run release-2.1-dev).
+237.4 um across and 209.4 um up (run release-2.2-dev).
 
 Each group holds the cell types that release 1.1's ECO used most, in the design's own types. That
 ECO added 212 scan flops and about 1,900 gates, among them 240 nand2, 222 nor2, 224 inverters, 187
@@ -1387,9 +1392,9 @@ repeated on release 2.1's GDS, so the table has no column for it. On that layout
 with the density rules found 0 markers over the kit's 862 rules, and LVS passed (run
 release-2.1-dev).
 
-On release 2.1's routed database the two steps draw the shapes below (run release-2.1-dev).
-density_fill takes about 14 s and the GDS fill about 283 s, most of it in the Metal2 and Metal3
-packing (about 195 s and 86 s).
+On release 2.2's routed database the two steps draw the shapes below (run release-2.2-dev).
+density_fill takes about 21 s and the GDS fill about 358 s, most of it in the Metal2 and Metal3
+packing (about 248 s and 107 s).
 
 .. list-table::
    :header-rows: 1
@@ -1402,19 +1407,19 @@ packing (about 195 s and 86 s).
      -
      - 3,067, 70,664 um2 (2.78% of the die)
    * - Metal1
-     - 49,090, 415,996 um2
+     - 49,191, 416,424 um2
      -
    * - Metal2
-     - 42,066, 393,303 um2
-     - 13,215, 163,068 um2 (6.41% of the die)
+     - 42,320, 395,630 um2
+     - 13,420, 164,928 um2 (6.48% of the die)
    * - Metal3
-     - 27,172, 303,529 um2
-     - 8,790, 134,690 um2 (5.29% of the die)
+     - 27,633, 303,546 um2
+     - 8,807, 134,907 um2 (5.30% of the die)
    * - Metal4
-     - 78,340, 641,974 um2
+     - 78,656, 640,646 um2
      -
    * - Metal5
-     - 85,745, 787,784 um2
+     - 84,720, 773,472 um2
      -
    * - TopMetal1
      - 14,526, 726,300 um2
@@ -1470,8 +1475,8 @@ drove 16 leaves and the fanout split added a level below it. The 98th-percentile
 ungated branch. Release 2.0's clock tree stage moves the gate back onto the mux output, removes the
 two buffers above it and the split level below, and groups the sinks again at eight a leaf. In
 release 2.0 the delay cells on the P_rx_* inputs fell from 71 to 51 at the clock tree stage. The
-latest EB sink moved as follows (routed and extracted, slow corner), and release 2.1 keeps that
-tree (make clock-report, run release-2.1-dev).
+latest EB sink moved as follows (routed and extracted, slow corner), and release 2.2 keeps that
+tree (make clock-report, run release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
@@ -1480,27 +1485,27 @@ tree (make clock-report, run release-2.1-dev).
    * - Port
      - Release 1.0 (ns)
      - Release 2.0 (ns)
-     - Release 2.1 (ns)
+     - Release 2.2 (ns)
    * - up
      - 1.441
      - 1.131
-     - 1.133
+     - 1.141
    * - dn1
      - 1.445
      - 1.161
-     - 1.201
+     - 1.292
    * - dn2
      - 1.511
      - 1.174
-     - 1.179
+     - 1.198
    * - dn3
      - 1.595 (ungated branch 1.709)
      - 1.202
-     - 1.228
+     - 1.215
 
 This is still above the planned 0.9 ns, and the stages show why. On the path to the latest EB sink
 they take the following (make clock-report, routed and extracted, slow corner, run
-release-2.1-dev).
+release-2.2-dev).
 
 .. list-table::
    :header-rows: 1
@@ -1511,19 +1516,19 @@ release-2.1-dev).
      - Delay (ns)
    * - Port pin to port buffer
      - wire
-     - 0.03 to 0.06
+     - 0.03 to 0.07
    * - Port buffer
      - sg13g2_buf_16
-     - 0.11 to 0.13
+     - 0.11 to 0.14
    * - Test clock mux
      - sg13g2_mux2_2
      - 0.27 to 0.31
    * - EB root gate
      - sg13g2_slgcp_1
-     - 0.34 to 0.37
+     - 0.34 to 0.38
    * - Root buffer
      - sg13g2_buf_16
-     - 0.23 to 0.26
+     - 0.23 to 0.27
    * - Leaf
      - sg13g2_buf_16
      - 0.13 to 0.16
@@ -1554,8 +1559,10 @@ Known limitations
 -----------------
 
 Release 2.0 has the function of release 1.1. Release 2.1 mends nine faults of release 2.0 (see
-`Release notes <release_notes.rst>`_), none of which was a listed limitation, so the limitations of
-releases 1.1, 2.0 and 2.1 are the same. The table gives the releases to which each item applies.
+`Release notes <release_notes.rst>`_), and release 2.2 mends two faults of release 2.1 (the SPLIT
+window under Decoder and encoder, and connect under Port signalling). None of them was a listed
+limitation, so the limitations of releases 1.1 to 2.2 are the same. The table gives the releases to
+which each item applies.
 
 .. list-table::
    :header-rows: 1
@@ -1573,27 +1580,27 @@ releases 1.1, 2.0 and 2.1 are the same. The table gives the releases to which ea
        frame that the host no longer wants, because it gave up the transfer after the controller
        answered, holds buffer 1, and frames for other endpoints wait behind it. From release 1.1 on
        the next accepted SETUP discards such a frame.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - Periodic packets are at most 64 bytes, one SS or CS slot. The isochronous start and end
        information of a split is not checked, and MDATA is never used.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - No transaction starts in microframe 7.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - The first-SOP rule holds within each direction only. Packets from upstream and from a
        downstream port that overlap are both repeated, as described under Connectivity.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - High-speed disconnect is not detected.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - The hub does not chirp in reply to the host's reset. That handshake is left to the upstream
        PHY and the controller.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - While the hub is awake, no resume is driven on a selectively suspended port. K from such a
        port is reported in HUB_EVENT.resume_seen, and the 20 ms resume on that port is not
        generated.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
    * - TTn_CTRL.clear_tt clears the whole TT, as `Protocol models <models.rst>`_ explains under
        Open points.
-     - 1.0, 1.1, 2.0, 2.1
+     - 1.0, 1.1, 2.0, 2.1, 2.2
 
 Verification and sign-off
 -------------------------
@@ -1603,9 +1610,9 @@ self-checking top-level testbench is written from them, independently of the RTL
 most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=ppm_slow_rx,
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
 test=descriptors, test=hub_link and test=registers. The bench is release 1.1's, whose
-test=hub_link carries the SETUP cases, with the cases added since for release 2.1's mends. On
-release 2.1's RTL sign-off's simulation of the twelve runs took 23.2 s (the record run of
-release-2.1-dev). Release 1.0's bench took 19.0 s on release 1.0's RTL (run verification-3). The
+test=hub_link carries the SETUP cases, with the cases added since for the mends of releases 2.1
+and 2.2. On release 2.1's RTL sign-off's simulation of the twelve runs took 23.2 s (the record run
+of release-2.1-dev). Release 1.0's bench took 19.0 s on release 1.0's RTL (run verification-3). The
 workload run carries 1024-byte packets with the core clock at 120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
 traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0
@@ -1637,7 +1644,7 @@ All twelve runs pass on the RTL. The workload run reported the following on rele
 
 The TT protocol was model-checked before the TT RTL was written, and the hub link's SETUP handling
 before release 1.1's change (``make model``), as `Protocol models <models.rst>`_ describes. Release
-2.1 is signed off with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
+2.2 is signed off with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
 limits, in the modes func and shift at the slow, typical and fast corners, and ``make signoff``
 rebuilds the layout from a clean checkout and runs it with our own scripts. CI runs sign-off's
 checks on the sources (lock, design and bench, coverage and mutants), the flow through global
@@ -1647,9 +1654,9 @@ with its fault case, and the GDS fill's fault case. The floorplan check also
 checks that every chain runs from scan_in to scan_out, that no chain ends on a synchronizer's
 first stage and that every lockup latch drives only scan inputs.
 
-Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, and release 2.0
-at commit 9c4fcbf. Release 2.1 is built whole from rtl/, as release 2.0 was. The functional ECO round on a
-released routed database (mk/eco.mk, mk/eco_stage.mk and the scripts in eco/) stays in the tree
+Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, release 2.0
+at commit 9c4fcbf and release 2.1 at commit fd4ecd1. Release 2.2 is built whole from rtl/, as
+releases 2.0 and 2.1 were. The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk and the scripts in eco/) stays in the tree
 outside the build and CI. It runs at commit 4fe72ff on release 2.0's database, where
 ``make eco-frozen-cases`` also checks the generator of the frozen check's exceptions on release
 1.1's configuration (tests/cases/eco_frozen_config.toml).
