@@ -416,14 +416,14 @@ with the block's at the same y and net, and join them at both edges.
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-These figures are from ``make power-report`` in run release-2.1-dev. Each corner was read in an
+These figures are from ``make power-report`` in run release-2.2-dev. Each corner was read in an
 OpenROAD session of its own with that corner's Liberty, the final netlist and its SPEF, and the
 activity of test=workload simulated on the final netlist at 120 MHz, over the workload's load and
 idle windows (see Workload below). Every corner reads the nominal SPEF, without the 12% more or
 less wire capacitance at which sign-off times the slow and fast corners. The activity comes from a
 zero-delay simulation, so glitch power is not counted. The SRAMs' fast view is at -55 C.
 
-.. list-table:: Power in mW, make power-report in run release-2.1-dev
+.. list-table:: Power in mW, make power-report in run release-2.2-dev
    :header-rows: 1
    :widths: 24 16 16 16 16 12
 
@@ -434,30 +434,30 @@ zero-delay simulation, so glitch power is not counted. The SRAMs' fast view is a
      - Idle, total
      - Idle / full load, cells
    * - slow_1p08V_125C
-     - 30.756
-     - 30.948
-     - 3.599
-     - 3.607
-     - 11.7%
+     - 30.408
+     - 30.601
+     - 3.663
+     - 3.672
+     - 12.0%
    * - typ_1p20V_25C
-     - 38.802
-     - 38.962
-     - 4.502
-     - 4.503
-     - 11.6%
+     - 38.366
+     - 38.527
+     - 4.584
+     - 4.586
+     - 11.9%
    * - fast_1p32V_m40C
-     - 48.110
-     - 48.330
-     - 5.628
-     - 5.631
-     - 11.7%
+     - 47.598
+     - 47.818
+     - 5.732
+     - 5.735
+     - 12.0%
 
 The totals add the seven SRAMs, at most 0.219 mW. Leakage of the cells in idle is 0.052 mW at the
 slow corner, 0.012 mW at the typical and 0.026 mW at the fast corner.
 
 The specification's idle limit (15% of full load, standard cells) is checked at the typical
-corner. The highest supply current is at full load at the fast corner, 48.3 mW at 1.32 V, or
-36.6 mA. Power in shift and capture was not measured.
+corner. The highest supply current is at full load at the fast corner, 47.8 mW at 1.32 V, or
+36.2 mA. Power in shift and capture was not measured.
 
 Workload
 ~~~~~~~~
@@ -510,26 +510,26 @@ TTn_STATUS and LINK_STATUS as zero after the window.
 IR drop
 ~~~~~~~
 
-Sign-off's static analysis in run release-2.1-dev gives a worst drop of 0.906 mV (0.08%) on VSS and
-0.774 mV on VDD, against the specification's 2% of 1.20 V (24 mV) for this level at the typical
-corner. It used sign-off's own power of the workload, 26.1 mW at the typical corner averaged from the start of
+Sign-off's static analysis in run release-2.2-dev gives a worst drop of 0.855 mV (0.07%) on VDD and
+0.781 mV on VSS, against the specification's 2% of 1.20 V (24 mV) for this level at the typical
+corner. It used sign-off's own power of the workload, 25.9 mW at the typical corner averaged from the start of
 the load window to the end of the idle window. The sign-off configuration names no supply sources,
 so each net was fed over its 19 TopMetal2 pin shapes, each held at the ideal supply along its whole
 length.
 
 A chip grid that feeds the straps at their ends only adds the drop along them. As an estimate (not
 analysed), a strap of 2.2 x 1,932 um of TopMetal2 (0.0145 ohm per square) is 12.7 ohm. If the fast
-corner's full-load current of 36.6 mA is shared evenly by the 17 straps and drawn evenly along them,
-the middle of a strap fed from both ends lies 2.15 mA x 12.7 ohm / 8 = 3.4 mV below its ends. The
+corner's full-load current of 36.2 mA is shared evenly by the 17 straps and drawn evenly along them,
+the middle of a strap fed from both ends lies 2.13 mA x 12.7 ohm / 8 = 3.4 mV below its ends. The
 block's own drop, scaled linearly from the workload's average current to the fast corner's full
-load, is about 1.5 mV. The chip must keep its own drop up to the strap ends within what is left of
+load, is about 1.4 mV. The chip must keep its own drop up to the strap ends within what is left of
 its overall budget.
 
 Antennas
 ~~~~~~~~
 
 Inside the block every net passes the kit's antenna rules (sign-off antenna check, run
-release-2.1-dev). Release 2.2's layout holds 186 diodes (sg13g2_antennanp), all placed by the flow's
+release-2.2-dev). Release 2.2's layout holds 186 diodes (sg13g2_antennanp), all placed by the flow's
 antenna repair where the rule needs them (make cell-classes). The SRAMs' LEF views carry the kit's antenna figures, so their nets are
 checked and repaired like any other.
 
@@ -567,7 +567,7 @@ Fill
 
 The block carries filler cells in every free site (sg13g2_fill, 92,845 in release 2.2) and no decap
 cells, because the kit's decap cells broke the deck's Metal1 spacing rule (M1.b) where they were
-placed. Release 2.1 also carries its own fill, so the chip needs to add none over the block.
+placed. Release 2.2 also carries its own fill, so the chip needs to add none over the block.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +598,8 @@ black boxes, whose insides are the kit's.
 
 The same fill on release 1.0's layout brought Metal2 and Metal3 to 35.4% and 35.1% of the die,
 against the kit's 35% minimum, and sign-off's DRC with the density rules found 0 markers. On
-release 2.1's layout sign-off's DRC with the density rules also found 0 markers (run
-release-2.1-dev). The chip still checks density over the whole die, with the block in
+release 2.2's layout sign-off's DRC with the density rules also found 0 markers (run
+release-2.2-dev). The chip still checks density over the whole die, with the block in
 it.
 
 Hand-off views
@@ -729,7 +729,7 @@ release-2.2-dev).
      - Not checked in the block
      - Checked by sign-off's DRC with the kit's density rules
      - As release 2.0, 0 markers
-     - Not yet measured
+     - As release 2.0, 0 markers
    * - Shift cycles per load (longest chain)
      - 1,019, 40.8 us at 25 MHz
      - 834, 33.4 us at 25 MHz, all chains within one flop (see Test)
@@ -759,7 +759,7 @@ release-2.2-dev).
      - 4.761 and 37.851 mW
      - 4.684 and 37.739 mW
      - 4.502 and 38.802 mW
-     - Not yet measured
+     - 4.584 and 38.366 mW
 
 Patterns made for release 2.1 or earlier do not fit release 2.2, because every chain was stitched
 again. Release 2.2's Liberty models, its SDC for each mode (whose port delays name reference pins of

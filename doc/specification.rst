@@ -1388,9 +1388,9 @@ this flow's fill. On release 1.0's layout, with the fill before the 5 x 5 um sha
 with the density rules found 0 markers over the kit's 862 rules, 37 of them density rules, and LVS
 passed. On release 2.0's layout that fill left Metal3 at 34.6%, and sign-off failed M3.j (run
 release-2.0-dev). The 5 x 5 um shape on Metal2 and Metal3 was added for it. Our count was not
-repeated on release 2.1's GDS, so the table has no column for it. On that layout sign-off's DRC
-with the density rules found 0 markers over the kit's 862 rules, and LVS passed (run
-release-2.1-dev).
+repeated on the GDS of releases 2.1 and 2.2, so the table has no column for them. On release 2.2's
+layout sign-off's DRC with the density rules found 0 markers over the kit's 862 rules, and LVS
+passed (run release-2.2-dev).
 
 On release 2.2's routed database the two steps draw the shapes below (run release-2.2-dev).
 density_fill takes about 21 s and the GDS fill about 358 s, most of it in the Metal2 and Metal3
@@ -1611,16 +1611,16 @@ most 12 runs within 40 s and has twelve: test=workload, test=ppm_fast_rx, test=p
 test=linestate, test=microframe, test=second_hub, test=resets, test=splits, test=periodic,
 test=descriptors, test=hub_link and test=registers. The bench is release 1.1's, whose
 test=hub_link carries the SETUP cases, with the cases added since for the mends of releases 2.1
-and 2.2. On release 2.1's RTL sign-off's simulation of the twelve runs took 23.2 s (the record run
-of release-2.1-dev). Release 1.0's bench took 19.0 s on release 1.0's RTL (run verification-3). The
+and 2.2. On release 2.2's RTL sign-off's simulation of the twelve runs took 27.3 s (the record run
+of release-2.2-dev). Release 1.0's bench took 19.0 s on release 1.0's RTL (run verification-3). The
 workload run carries 1024-byte packets with the core clock at 120 MHz and the receive clocks at +500 and -500 ppm, SOFs, splits on all three TTs, hub link
 traffic and an idle phase that must carry SOFs alone. It prints FIGURE repeat_mbps, latency_cycles and port_skew_cycles. The sign-off limits hold
 the repeat rate to at least 479.9 Mb/s, and the latency to at most 7 cycles and the port skew to 0
 cycles over every run. The other runs and what they cover are listed in `Design review
 <design_review.rst>`_.
 
-All twelve runs pass on the RTL. The workload run reported the following on release 2.1's RTL
-(the record run of release-2.1-dev), the same figures as on the RTL of releases 1.0 and 2.0.
+All twelve runs pass on the RTL. The workload run reported the following on release 2.2's RTL
+(the record run of release-2.2-dev), the same figures as on the RTL of releases 1.0, 2.0 and 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -1644,7 +1644,7 @@ All twelve runs pass on the RTL. The workload run reported the following on rele
 
 The TT protocol was model-checked before the TT RTL was written, and the hub link's SETUP handling
 before release 1.1's change (``make model``), as `Protocol models <models.rst>`_ describes. Release
-2.2 is signed off with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
+2.2 is checked with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
 limits, in the modes func and shift at the slow, typical and fast corners, and ``make signoff``
 rebuilds the layout from a clean checkout and runs it with our own scripts. CI runs sign-off's
 checks on the sources (lock, design and bench, coverage and mutants), the flow through global
@@ -1654,12 +1654,12 @@ with its fault case, and the GDS fill's fault case. The floorplan check also
 checks that every chain runs from scan_in to scan_out, that no chain ends on a synchronizer's
 first stage and that every lockup latch drives only scan inputs.
 
-Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, release 2.0
-at commit 9c4fcbf and release 2.1 at commit fd4ecd1. Release 2.2 is built whole from rtl/, as
-releases 2.0 and 2.1 were. The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk and the scripts in eco/) stays in the tree
-outside the build and CI. It runs at commit 4fe72ff on release 2.0's database, where
-``make eco-frozen-cases`` also checks the generator of the frozen check's exceptions on release
-1.1's configuration (tests/cases/eco_frozen_config.toml).
+Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, release 2.0 at
+commit 9c4fcbf and release 2.1 at commit fd4ecd1. Release 2.2 is built whole from rtl/, as releases
+2.0 and 2.1 were. The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk
+and the scripts in eco/) stays in the tree outside the build and CI. It runs at commit 4fe72ff on
+release 2.0's database, where ``make eco-frozen-cases`` also checks the generator of the frozen
+check's exceptions on release 1.1's configuration (tests/cases/eco_frozen_config.toml).
 
 Our own scripts cover what sign-off does not measure, each with a fault case that must fail.
 
