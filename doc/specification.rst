@@ -1710,7 +1710,7 @@ Our own scripts cover what sign-off does not measure, each with a fault case tha
        2 to 5 um
    * - make flow-timing
      - The flow's worst slack beside sign-off's on the routed database before and after the
-       flow's own repair (6_route and 7_final), in both modes (a report, which fails only when a
-       run fails)
+       flow's own repair (6_route and 7_final), in both modes. It fails when a run fails or
+       7_final misses, and 6_route may miss
 
 The block is one level, so no flat timing across a hierarchy is needed.
