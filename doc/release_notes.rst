@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of hub_repeater_tt mends two faults of release 2.1 at its ports and is laid out whole
+from synthesis. Pins, pin order, outline, clocks, modes, constraints and limits are release 2.1's,
+and the footprint check finds the abstract LEF and the pin map equal to release 1.1's.
+``make signoff`` ran in a clean checkout of 836b3dc (run release-7, runs/release_7.rst, 2 h 19 min
+with the layout, which was built at ebfb8c5 before the checkout moved to 836b3dc for the bench
+cases, the recorded figures and the script changes): it ran every one of our scripts and its fault
+case, all passing, and gave SIGNOFF PASS with the release bars (32 checks, faults 13 of 13, rebuilt
+11 of 11, record 23 of 23, DRC with the kit's density rules), with nothing pending. The layout
+equals that of run release-2.2-dev (runs/release_2_2_dev.rst). Later commits change documents and
+run records only.
+
+What changed at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change has bench checks that miss on release 2.1's RTL and pass on release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Fault in release 2.1
+     - Release 2.2 (rule)
+     - Bench checks
+   * - After a lost periodic start-split token, the next transaction's token was taken for the
+       SPLIT's: an IN to the hub got no NAK, and the TT queued a periodic IN that no start-split
+       asked for
+     - The SPLIT window closes 55 cycles after the SPLIT. A token that rises at most 53 edges after
+       the SPLIT is bound to it, and one at 60 edges or later is routed as if no SPLIT had come
+       (Specification, Decoder and encoder)
+     - test=periodic (periodic_token_lost_hub_in, 36 cases, and periodic_token_lost_hs_device, 24
+       cases), test=splits (split_token_lost_cases at the new bounds)
+   * - The block's own resume K on a port without a device was taken for a connect, which an
+       enabled high-speed port then kept
+     - Connect is not judged while P_tx_linestate drives the port (reset, resume, keep-alive), nor
+       until the filter has taken the line after the drive (Specification, Port signalling)
+     - test=linestate (own_drive_no_connect, 18 checks miss on release 2.1)
+
+On release 2.1's RTL the new cases miss 99 checks in test=periodic, 5 in test=splits and 18 in
+test=linestate, and every other run passes. On release 2.2's RTL all twelve runs pass.
+
+The flow's ECO stage on the routed database has two additions. An endpoint that still misses setup
+after repair gets a buffer beside the driver of its own net when that driver stands over 150 um
+away, since the repair on extracted parasitics cannot rebuffer a net. On this layout that is one
+buf_4 on the link clock gate's enable, which took the stage from -0.477 to +0.051 ns. After the
+antenna repair the stage counts fanout misses and, if there are any, splits those nets and reroutes
+once more, because a diode counts as a load. The count was 0 on this layout, so that round did not
+run. The scan enable fault case sets the root net to 400 kohm and 400 fF rather than scaling it,
+because this layout's root net (90.7 ohm, 3.5 fF) stayed inside the rule at 200 and 40 times, and
+make flow-timing accepts a miss on the routed stage before the ECO.
+
+What is open
+~~~~~~~~~~~~
+
+* Func setup is +0.051 ns at the slow corner, against +0.099 ns in release 2.1, on dn1_rx_active
+  into u_rx_dn1's EB storage behind three hold cells of the receive input. Fast hold is +0.041 ns.
+* Only P_tx_linestate counts as the block's drive. A TT's own packets and repeated high-speed
+  packets do not, and the bench's PHY does not show them on P_rx_linestate. With a PHY that shows
+  them, a full-speed SOF on an enabled port without a device would give the filter about 260
+  cycles of J and K by our count, under the 300 of a connect, and a longer TT packet on such a port
+  would be taken for one. Such packets are not counted as drive, because connect would then be
+  judged only in the quiet gaps of a TT's traffic, and a device on a port enabled before its
+  connect would wait for one.
+* The ECO stage's second fanout round has not run on any layout.
+* The bench checks the SPLIT window at 53 and 60 edges. Where between them the window really ends
+  was measured once on release 2.2's RTL by a probe that reads the TTs' state and is not part of
+  the bench: tokens at up to 55 edges were always bound and from 58 never, over receive clock
+  phases, +/-500 ppm and 12- and 32-bit SYNCs.
+* Sign-off's mutant check keeps the six survivors of release 2.1 (90% of all and 85% of control
+  mutants caught), with the reasons given there and no new test.
+* The open items of release 2.1 below stand, except the lost periodic token, which this release
+  mends.
+
+The hand-off set of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the set into build/views, and ``make handoff`` copies the small text views
+into handoff/. The LEF and the pin map are byte for byte release 1.1's. The sums are from the
+manifest of run release-7. The GDS and SPEF files carry the time of their writing, so another build
+gives other sums for them.
+
+.. code-block:: text
+
+   file                                   bytes  SHA-256
+   hub_repeater_tt.gds                 80,939,118  170bc3659c3271a9e03b5942b923cab9fd96de2872c9604516f11e9d135a1691
+   hub_repeater_tt.v                    6,045,882  4db962c4f15126b20d7b3fc8fb2bc4dfbad3c6f31a1ad96786496c93b7c41f4c
+   hub_repeater_tt_physical.v          12,783,364  9f47fcf9258d605a3da7d7139304c8840b323c1b5f38abde1de418d5f4f3bb34
+   hub_repeater_tt.lef                     41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
+   hub_repeater_tt_func_slow.lib          184,901  be3fd8c9c1ac03c2ca25ffd758a5ad242cef399ebd5a8508d9bfbff142584abe
+   hub_repeater_tt_func_typ.lib           184,897  7e86f8660af9f0b72b8ccb1d5a65ee8577907d8ffaec21510f2052d6a33ddd64
+   hub_repeater_tt_func_fast.lib          184,902  3b8c4878b090325d8dd579cc422a0a93b34610778a180f7fecd2d8269186aacf
+   hub_repeater_tt_shift_slow.lib         180,395  b7260ae6aa1ceea1c55eeac0f39c4fa0ea8e8d0f432b3152b26f370d8f54fbc0
+   hub_repeater_tt_shift_typ.lib          180,394  3c2869e86565db5c6cc880f83e0c6a1774f0edd9c343605f5da900a771348c86
+   hub_repeater_tt_shift_fast.lib         180,402  7b6280a408516581867ef852d899dfc3d9aed60b40843781a06b1ae471f6d29c
+   hub_repeater_tt_func.sdc               106,917  e217f765f2b45b7b18dad3fab411e77069231c63ea3199c71f2cde38daafa441
+   hub_repeater_tt_shift.sdc               84,962  c45fdaf1b45ac2373497f954c8b7b7f697809e1e68d27712908ff4831016ff4f
+   hub_repeater_tt_scan.def               491,023  53593e8b74f96fc237d12a45ce90492a96421faad5d0f47b47e2d5050ca93919
+   hub_repeater_tt_pins.csv                12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
+   hub_repeater_tt_slow.spef           51,459,841  24ce99749e4d5eb4ffc5b241797a17bb045d00f6f9e6efb2d12d60cb7598fea4
+   hub_repeater_tt_typ.spef            51,459,840  73e86d805d5663a844e1d23f6d69fd977887b308fb39d1291dafcd488cb482aa
+   hub_repeater_tt_fast.spef           51,459,841  877b76fe36e5f1da3498fe178674fd2ec7e11ed5c7ec37a1ceb601c3d463ed6a
+
 Release 2.1
 -----------
 
@@ -12,8 +116,8 @@ with the layout, which was built at 0713663 before the checkout moved to fd4ecd1
 figures): it built the layout to GDS and the views, ran every one of our scripts and its fault case,
 all passing, and gave SIGNOFF PASS with the release bars (32 checks, faults 13 of 13, rebuilt 11 of
 11, record 23 of 23, DRC with the kit's density rules), with nothing pending. The layout equals
-that of run release-2.1-dev (runs/release_2_1_dev.rst). Later commits change documents and run
-records only.
+that of run release-2.1-dev (runs/release_2_1_dev.rst). The commits from fd4ecd1 to 712bfc5 change
+documents and run records only.
 
 What changed at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +247,8 @@ constraints and limits are release 1.1's. ``make signoff`` ran once, uninterrupt
 checkout of 9c4fcbf (run release-5, runs/release_5.rst, 1 h 59 min): it built the layout to GDS and
 the views, ran every one of our scripts and its fault case, all passing, and gave SIGNOFF PASS with
 the release bars (32 checks, faults 13 of 13, rebuilt 11 of 11, record 23 of 23, DRC with the
-kit's density rules), with nothing pending. Later commits change documents and run records only.
+kit's density rules), with nothing pending. The commits after 9c4fcbf up to release 2.1's RTL
+change documents and run records only.
 
 What is done
 ~~~~~~~~~~~~

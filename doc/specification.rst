@@ -1644,7 +1644,7 @@ All twelve runs pass on the RTL. The workload run reported the following on rele
 
 The TT protocol was model-checked before the TT RTL was written, and the hub link's SETUP handling
 before release 1.1's change (``make model``), as `Protocol models <models.rst>`_ describes. Release
-2.2 is checked with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
+2.2 is signed off with ``signoff run signoff/hub_repeater_tt.toml``, which includes the locked
 limits, in the modes func and shift at the slow, typical and fast corners, and ``make signoff``
 rebuilds the layout from a clean checkout and runs it with our own scripts. CI runs sign-off's
 checks on the sources (lock, design and bench, coverage and mutants), the flow through global
@@ -1655,7 +1655,7 @@ checks that every chain runs from scan_in to scan_out, that no chain ends on a s
 first stage and that every lockup latch drives only scan inputs.
 
 Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, release 2.0 at
-commit 9c4fcbf and release 2.1 at commit fd4ecd1. Release 2.2 is built whole from rtl/, as releases
+commit 9c4fcbf, release 2.1 at commit fd4ecd1 and release 2.2 at commit 836b3dc. Release 2.2 is built whole from rtl/, as releases
 2.0 and 2.1 were. The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk
 and the scripts in eco/) stays in the tree outside the build and CI. It runs at commit 4fe72ff on
 release 2.0's database, where ``make eco-frozen-cases`` also checks the generator of the frozen

@@ -384,3 +384,15 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck), 0 (router)
      - 43,613 placed, 26,330 logic
+   * - `release-7 <release_7.rst>`_
+     - ebfb8c5 layout, 836b3dc, clean checkout
+     - ``make gds views`` then ``make signoff``: release 2.2 to GDS and views (38 minutes), our
+       scripts all passing (53 minutes), SIGNOFF PASS with the release bars (32 checks, faults 13 of
+       13, record 23 of 23, density rules in drc); the layout and text views equal
+       release-2.2-dev's
+     - +0.051 (func), +2.477 (shift)
+     - 0
+     - +0.188 slow, +0.094 typ, +0.041 fast (func); +0.041 fast (shift)
+     - 0
+     - 0 (deck, with density), 0 (router)
+     - 43,613 placed, 881,922 um2
