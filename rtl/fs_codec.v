@@ -35,6 +35,7 @@ module fs_codec (
   output        fs_last,
   output [2:0]  fs_bits,
   output [1:0]  line_drive,
+  output        line_driven,
   output        busy
 );
 
@@ -513,6 +514,9 @@ module fs_codec (
   // The keep-alive first waits out what is left of the gap after a received EOP, so its SE0 starts
   // where a packet's first byte would, and it drives SE0 only in its last two bit times before the J.
   assign line_drive = (phase != PHASE_KEEP || slot_bits > 5'd2) ? 2'b00 : (slot_zero ? 2'b01 : 2'b11);
+
+  // Our packet is on the line from its first byte to the end of its EOP
+  assign line_driven = (phase == PHASE_SEND) || (phase == PHASE_TAIL) || (line_drive != 2'b00);
   assign busy = (phase != PHASE_IDLE) || !slot_zero || strobe_q || tx_done_q || rx_timeout_q || rx_end_q;
 
 endmodule

@@ -621,6 +621,7 @@ module hub_repeater_tt #(
   wire        codec1_fs_last;
   wire [2:0]  codec1_fs_bits;
   wire [1:0]  codec1_line_drive;
+  wire        codec1_line_driven;
   wire [1:0]  tt1_buffers_in_use;
 
   transaction_translator #(
@@ -725,6 +726,7 @@ module hub_repeater_tt #(
     .fs_last            (codec1_fs_last),
     .fs_bits            (codec1_fs_bits),
     .line_drive         (codec1_line_drive),
+    .line_driven        (codec1_line_driven),
     .busy               (codec1_busy)
   );
 
@@ -756,6 +758,7 @@ module hub_repeater_tt #(
   wire        codec2_fs_last;
   wire [2:0]  codec2_fs_bits;
   wire [1:0]  codec2_line_drive;
+  wire        codec2_line_driven;
   wire [1:0]  tt2_buffers_in_use;
 
   transaction_translator #(
@@ -860,6 +863,7 @@ module hub_repeater_tt #(
     .fs_last            (codec2_fs_last),
     .fs_bits            (codec2_fs_bits),
     .line_drive         (codec2_line_drive),
+    .line_driven        (codec2_line_driven),
     .busy               (codec2_busy)
   );
 
@@ -891,6 +895,7 @@ module hub_repeater_tt #(
   wire        codec3_fs_last;
   wire [2:0]  codec3_fs_bits;
   wire [1:0]  codec3_line_drive;
+  wire        codec3_line_driven;
   wire [1:0]  tt3_buffers_in_use;
 
   transaction_translator #(
@@ -995,6 +1000,7 @@ module hub_repeater_tt #(
     .fs_last            (codec3_fs_last),
     .fs_bits            (codec3_fs_bits),
     .line_drive         (codec3_line_drive),
+    .line_driven        (codec3_line_driven),
     .busy               (codec3_busy)
   );
 
@@ -1023,7 +1029,7 @@ module hub_repeater_tt #(
   );
 
   // Keep-alive drive, for the line filters
-  assign codec_driven = {codec3_line_drive != 2'b00, codec2_line_drive != 2'b00, codec1_line_drive != 2'b00};
+  assign codec_driven = {codec3_line_driven, codec2_line_driven, codec1_line_driven};
 
   // The translator's keep-alive drive takes the line over the repeater's drive.
   wire [1:0] dn1_drive;

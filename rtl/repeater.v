@@ -254,7 +254,8 @@ module repeater (
 
   // Line state filters. A port we drive reads as J until its line has been
   // stable for 16 cycles after the drive ends, so our own signalling is
-  // never taken for the far end's.
+  // never taken for the far end's. Our packets drive the line too, since the
+  // PHY's receivers see the bus while it sends.
   reg  [1:0] resume_state;
   reg  [3:1] resume_ports;
   reg  [7:0] resume_timer;
@@ -265,11 +266,11 @@ module repeater (
 
   wire [3:1] line_settled;
 
-  // The keep-alive of a TT drives its port too
-  assign port_driven[0] = drive_state[1:0] != DRIVE_RELEASE;
-  assign port_driven[1] = (drive_state[3:2] != DRIVE_RELEASE) | codec_driven[1];
-  assign port_driven[2] = (drive_state[5:4] != DRIVE_RELEASE) | codec_driven[2];
-  assign port_driven[3] = (drive_state[7:6] != DRIVE_RELEASE) | codec_driven[3];
+  // Drive state, HS packets, and a TT's packets and keep-alive
+  assign port_driven[0] = (drive_state[1:0] != DRIVE_RELEASE) | tx_valid_held[0];
+  assign port_driven[1] = (drive_state[3:2] != DRIVE_RELEASE) | tx_valid_held[1] | codec_driven[1];
+  assign port_driven[2] = (drive_state[5:4] != DRIVE_RELEASE) | tx_valid_held[2] | codec_driven[2];
+  assign port_driven[3] = (drive_state[7:6] != DRIVE_RELEASE) | tx_valid_held[3] | codec_driven[3];
 
   genvar port;
   generate
@@ -325,8 +326,9 @@ module repeater (
   // timer measures a device chirp K on the raw line state, otherwise a
   // change of the filtered line between SE0 and not SE0. An enabled HS port
   // idles at SE0, suspended or not, so it never loses connect from the line
-  // state. Connect is not judged while the filter shows our own drive as J,
-  // and the timer restarts once the filter has taken the line again.
+  // state. While the filter shows our own drive as J the timer holds its
+  // count, and it goes on once the filter has taken the line again, so a
+  // device that comes during our traffic is still seen.
   generate
     for (port = 1; port < 4; port = port + 1) begin : g_line_timer
       reg  [8:0] line_timer;
@@ -341,7 +343,7 @@ module repeater (
       assign line_raw = linestate[2 * port + 1:2 * port];
       assign present = line_filtered[2 * port + 1:2 * port] != LINE_SE0;
       assign hold_connect = port_enable[port] & port_hs[port];
-      assign connect_change = line_settled[port] & (present != connect_q) & ~(connect_q & hold_connect);
+      assign connect_change = (present != connect_q) & ~(connect_q & hold_connect);
       assign connect[port] = connect_q;
       assign chirp_seen[port] = chirp_q;
 
@@ -367,6 +369,8 @@ module repeater (
                 chirp_q <= 1'b1;
               end
             end
+          end else if (!line_settled[port] & ~(connect_q & hold_connect)) begin
+            line_timer <= line_timer;
           end else if (!connect_change) begin
             line_timer <= 9'd0;
           end else if (line_timer == LINE_EVENT_CYCLES - 9'd1) begin
