@@ -5,11 +5,13 @@ hub_repeater_tt connects to four PHYs, the hub controller, an APB master and the
 The PHY ports carry the prefix up\_ for the upstream port (port 0) and dn1\_ to dn3\_ for the
 downstream ports (ports 1 to 3). Below, P stands for any of up, dn1, dn2 and dn3, and N for 1 to 3.
 Vectors indexed by port, such as HUB_EVENT.resume_seen, use this numbering. The design behind these
-ports is in `Specification <specification.rst>`_. Release 2.2 has the ports and registers of
-releases 1.1 to 2.1, and this document describes its behaviour. It differs from release 2.1 only in
-PORTn_STATUS.connect, which is not judged while P_tx_linestate drives the port, and in the SPLIT
-window, which closes 55 cycles after the SPLIT's end instead of 128 (Specification, Decoder and
-encoder). Release 2.1 differs from release 2.0 by the nine mends that the `Release notes
+ports is in `Specification <specification.rst>`_. Release 2.3 has the ports and registers of
+releases 1.1 to 2.2, and this document describes its behaviour. It differs from release 2.2 only in
+PORTn_STATUS.connect, whose count also holds over the block's own packets on the port and goes on
+after a drive rather than starting again (Specification, Port signalling). Release 2.2 differs from
+release 2.1 in PORTn_STATUS.connect, which it does not judge while P_tx_linestate drives the port,
+and in the SPLIT window, which closes 55 cycles after the SPLIT's end instead of 128 (Specification,
+Decoder and encoder). Release 2.1 differs from release 2.0 by the nine mends that the `Release notes
 <release_notes.rst>`_ list. Release 1.0 has the same ports and registers, and differs also in how
 the hub link handles a SETUP and the response that a SETUP aborts, as noted under Hub controller
 link.
@@ -76,7 +78,8 @@ Outputs show the value they hold while the logic behind them is in reset.
      - in
      - 2
      - P_rx_clk
-     - Line state, valid at every edge, also between packets.
+     - Line state, valid at every edge, also between packets. It may show the block's own drive
+       and packets on the port.
      -
    * - P_tx_data
      - out
@@ -627,8 +630,10 @@ written value. W1C bits are cleared by writing 1, and a written 0 has no effect.
      - RO
      - 0
      - A device is present, from the line state. It is held while the port is in reset or enabled
-       in high-speed mode, suspended or not. It is not judged while P_tx_linestate drives the port,
-       nor until the line has been stable for 16 cycles after the drive.
+       in high-speed mode, suspended or not. Its 300-cycle count holds while the block drives the
+       port (P_tx_linestate not 2'b00, P_tx_valid high, or a TT packet on the byte port up to the
+       end of its EOP) and until the line has been stable for 16 cycles after the drive, and then
+       goes on.
    * -
      -
      - 1

@@ -327,17 +327,25 @@ Port signalling
 
 The repeater filters each port's synchronized line state and takes a new state only once it has
 been stable for 16 cycles. A port that the block drives reads as J until its line has been stable
-for 16 cycles after the drive ends, so our own signalling is never taken for the far end's. Such a
-drive is anything on P_tx_linestate: a port reset, resume signalling and a TT's keep-alive. Connect
-is not judged while the block drives the port, and its 300 cycles start again once the filter has
-taken the line after the drive.
+for 16 cycles after the drive ends, so our own signalling is never taken for the far end's. The
+block drives a port while P_tx_linestate is not 2'b00 (port reset, resume signalling and a TT's
+keep-alive), while P_tx_valid is high, and while the port's TT sends a packet on the byte port,
+from the cycle the TT starts it to the end of its EOP. A transceiver's receivers see the bus while
+it sends, so P_rx_linestate may show all of these.
 
 Connect and disconnect on a downstream port are taken after 300 cycles (2.5 us) of a changed line
-between SE0 and not SE0. A high-speed device idles at SE0, and after its bus goes idle it keeps
-SE0 for up to 3 ms before it returns to full-speed J. The connect of a port is therefore held
-while the port is enabled in high-speed mode, whether the port or the hub is suspended or not, and
-while it is in reset. While a port is in reset, 300 cycles of K from the device set
-PORTn_STATUS.chirp_seen.
+between SE0 and not SE0. The count holds while the block drives the port and until the filter has
+taken the line again, and then goes on from where it stopped. Only the far end's line is counted,
+and a device that comes or goes while a TT is busy on its port is still reported, after 300 cycles
+of its own line. A settled line that equals the reported state clears the count. For example, a
+high-speed port that is disabled while a packet is still being sent to it loses connect 300 cycles
+after the filter has taken the SE0 that follows the packet, at least 316 cycles after P_tx_valid
+falls.
+
+A high-speed device idles at SE0, and after its bus goes idle it keeps SE0 for up to 3 ms before it
+returns to full-speed J. The connect of a port is therefore held while the port is enabled in
+high-speed mode, whether the port or the hub is suspended or not, and while it is in reset. While
+a port is in reset, 300 cycles of K from the device set PORTn_STATUS.chirp_seen.
 
 Resume from upstream runs as follows.
 
