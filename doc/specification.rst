@@ -329,9 +329,11 @@ The repeater filters each port's synchronized line state and takes a new state o
 been stable for 16 cycles. A port that the block drives reads as J until its line has been stable
 for 16 cycles after the drive ends, so our own signalling is never taken for the far end's. The
 block drives a port while P_tx_linestate is not 2'b00 (port reset, resume signalling and a TT's
-keep-alive), while P_tx_valid is high, and while the port's TT sends a packet on the byte port,
-from the cycle the TT starts it to the end of its EOP. A transceiver's receivers see the bus while
-it sends, so P_rx_linestate may show all of these.
+keep-alive), while P_tx_valid is high, and while the port's TT sends a packet on the byte port. A
+TT's packet counts from the cycle the TT starts it, up to one bit time and 9 cycles before the
+PHY gets its first byte, to the end of its EOP, or one bit time later when the TT expects no
+answer. A transceiver's receivers see the bus while it sends, so P_rx_linestate may show all of
+these.
 
 Connect and disconnect on a downstream port are taken after 300 cycles (2.5 us) of a changed line
 between SE0 and not SE0. The count holds while the block drives the port and until the filter has
