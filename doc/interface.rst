@@ -631,9 +631,10 @@ written value. W1C bits are cleared by writing 1, and a written 0 has no effect.
      - 0
      - A device is present, from the line state. It is held while the port is in reset or enabled
        in high-speed mode, suspended or not. Its 300-cycle count holds while the block drives the
-       port (P_tx_linestate not 2'b00, P_tx_valid high, or a TT packet on the byte port up to the
-       end of its EOP) and until the line has been stable for 16 cycles after the drive, and then
-       goes on.
+       port (P_tx_linestate not 2'b00, P_tx_valid high, or a TT packet on the byte port, from up to
+       one bit time and 9 cycles before its first byte to the end of its EOP, or one bit time later
+       when no answer is expected) and until the line has been stable for 16 cycles after the
+       drive, and then goes on.
    * -
      -
      - 1
