@@ -141,6 +141,14 @@ module fs_device_model #(
     fs_answer item;
     fs_record record;
     real start_ns = after_ns + turnaround_bits * bit_time_ns();
+
+    // A detached device gives no answer, and the TT times out
+    if (!attached) begin
+      record = new;
+      sent.push_back(record);
+      return;
+    end
+
     if (turnaround_step > 0.0) begin
       turnaround_bits += turnaround_step;
       if (turnaround_bits > 6.5)

@@ -11,10 +11,16 @@ module hs_phy_model #(
   input  logic [3:0] tx_data,
   input  logic       tx_valid,
   input  logic [1:0] tx_linestate,
+  input  logic [7:0] tx_fs_data,
+  input  logic       tx_fs_valid,
+  input  logic       tx_fs_last,
+  input  logic [2:0] tx_fs_bits,
+  input  logic [1:0] tx_speed,
   input  logic [1:0] fs_line,
   input  logic       fs_line_enable
 );
   import usb_packet_pkg::*;
+  import hub_reference::SPEED_LS;
 
   // Nibbles are stamped as presented this long after the receive edge
   real drive_delay_ns = 0.1;
@@ -33,6 +39,10 @@ module hs_phy_model #(
   // With echo_drive set, the receiver sees the block's own drive state on the line
   bit echo_drive = 0;
 
+  // With echo_packets set, it also sees the block's own packets: J while tx_valid is high,
+  // and the line levels of each byte port packet with its EOP
+  bit echo_packets = 0;
+
   function automatic bit [1:0] line_now(bit [1:0] far_end);
     if (echo_drive && tx_linestate === DRIVE_J)
       return LS_J;
@@ -40,7 +50,51 @@ module hs_phy_model #(
       return LS_K;
     if (echo_drive && tx_linestate === DRIVE_SE0)
       return LS_SE0;
+    if (echo_packets && tx_valid === 1'b1)
+      return LS_J;
+    if (echo_packets && fs_hold > 0)
+      return fs_level;
     return far_end;
+  endfunction
+
+  // Byte port packets as line levels, one bit time each, taken at the falling edge of
+  // core_clk after the strobe, so they show from the next receive edge on
+  bit [1:0] fs_levels[$];
+  bit [1:0] fs_level = LS_J;
+  int fs_hold = 0;
+
+  // Core cycles in which the block drives the line or sends on it, and the stretches of them
+  longint own_cycles = 0;
+  longint own_stretches = 0;
+  bit own_now = 0;
+
+  function automatic void follow_transmit();
+    int width;
+    int bit_cycles = tx_speed === SPEED_LS ? 80 : 10;
+    if (tx_fs_valid === 1'b1) begin
+      width = tx_fs_last === 1'b1 && tx_fs_bits != 3'd0 ? int'(tx_fs_bits) : 8;
+      for (int b = 0; b < width; b++)
+        fs_levels.push_back(tx_fs_data[b] ? LS_J : LS_K);
+      if (tx_fs_last === 1'b1) begin
+        fs_levels.push_back(LS_SE0);
+        fs_levels.push_back(LS_SE0);
+        fs_levels.push_back(LS_J);
+      end
+    end
+    if (fs_hold > 0)
+      fs_hold--;
+    if (fs_hold == 0 && fs_levels.size() != 0) begin
+      fs_level = fs_levels.pop_front();
+      fs_hold = bit_cycles;
+    end
+    if (fs_hold > 0 || tx_valid === 1'b1 || tx_linestate !== DRIVE_RELEASE) begin
+      own_cycles++;
+      if (!own_now)
+        own_stretches++;
+      own_now = 1;
+    end else begin
+      own_now = 0;
+    end
   endfunction
 
   task automatic send(hs_stream stream, int gap_cycles = 6);
@@ -129,6 +183,7 @@ module hs_phy_model #(
   real drive_times[$];
 
   function automatic void sample(longint cycle, real edge_ns);
+    follow_transmit();
     if (!monitor_enable)
       return;
     if (tx_valid === 1'b1) begin

@@ -190,6 +190,11 @@ module hub_repeater_tt_tb;
     .tx_data        (up_tx_data),
     .tx_valid       (up_tx_valid),
     .tx_linestate   (up_tx_linestate),
+    .tx_fs_data     (8'h00),
+    .tx_fs_valid    (1'b0),
+    .tx_fs_last     (1'b0),
+    .tx_fs_bits     (3'd0),
+    .tx_speed       (2'b00),
     .fs_line        (2'b01),
     .fs_line_enable (1'b0)
   );
@@ -204,6 +209,11 @@ module hub_repeater_tt_tb;
     .tx_data        (dn1_tx_data),
     .tx_valid       (dn1_tx_valid),
     .tx_linestate   (dn1_tx_linestate),
+    .tx_fs_data     (dn1_tx_fs_data),
+    .tx_fs_valid    (dn1_tx_fs_valid),
+    .tx_fs_last     (dn1_tx_fs_last),
+    .tx_fs_bits     (dn1_tx_fs_bits),
+    .tx_speed       (dn1_tx_speed),
     .fs_line        (dev1_line),
     .fs_line_enable (fs_port[1])
   );
@@ -218,6 +228,11 @@ module hub_repeater_tt_tb;
     .tx_data        (dn2_tx_data),
     .tx_valid       (dn2_tx_valid),
     .tx_linestate   (dn2_tx_linestate),
+    .tx_fs_data     (dn2_tx_fs_data),
+    .tx_fs_valid    (dn2_tx_fs_valid),
+    .tx_fs_last     (dn2_tx_fs_last),
+    .tx_fs_bits     (dn2_tx_fs_bits),
+    .tx_speed       (dn2_tx_speed),
     .fs_line        (dev2_line),
     .fs_line_enable (fs_port[2])
   );
@@ -232,6 +247,11 @@ module hub_repeater_tt_tb;
     .tx_data        (dn3_tx_data),
     .tx_valid       (dn3_tx_valid),
     .tx_linestate   (dn3_tx_linestate),
+    .tx_fs_data     (dn3_tx_fs_data),
+    .tx_fs_valid    (dn3_tx_fs_valid),
+    .tx_fs_last     (dn3_tx_fs_last),
+    .tx_fs_bits     (dn3_tx_fs_bits),
+    .tx_speed       (dn3_tx_speed),
     .fs_line        (dev3_line),
     .fs_line_enable (fs_port[3])
   );
@@ -1199,8 +1219,14 @@ module hub_repeater_tt_tb;
         end
         reply = device_reply(n);
         fs_reply[n] = reply;
-        if (reply == null || reply.packet == null) begin
+        if (reply == null) begin
           fail($sformatf("dn%0d: the device did not answer %s", n, packet.describe()));
+          return;
+        end
+
+        // A silent device: the TT times out
+        if (reply.packet == null) begin
+          post_result(item.entry, reply, $realtime);
           return;
         end
         if (is_data_pid(reply.packet.pid) && item.entry != null && item.entry.et != ET_ISO) begin

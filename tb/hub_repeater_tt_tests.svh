@@ -513,7 +513,7 @@
   task automatic test_linestate();
     int seen;
     int errors_before;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 4.0e6;
     bring_up(0);
     warm_up();
 
@@ -645,6 +645,9 @@
     errors_before = errors;
     own_drive_no_connect();
     report_misses("own_drive_no_connect", errors_before);
+    errors_before = errors;
+    own_packets_no_connect();
+    report_misses("own_packets_no_connect", errors_before);
   endtask
 
   // Our own drive on a port without a device: connect must stay 0 through it and after it,
@@ -885,6 +888,297 @@
     start_sofs(microframe, 100);
     wait_sofs(1);
     hs_out(7'd22, 4'd1, pattern_bytes(40, 195));
+  endtask
+
+  // Our own packets on a port without a device: the PHY shows them on the line, and connect
+  // must stay 0 through them. A device that comes or goes during them is still reported.
+
+  // A connect or disconnect takes 300 cycles of the far end's line, which is not counted while
+  // we drive the port nor for the 16 cycles that the filter then takes. The margin covers the
+  // synchronizers.
+  localparam int CONNECT_CYCLES = 300;
+  localparam int LINE_FILTER_CYCLES = 16;
+  localparam int CONNECT_MARGIN_CYCLES = 100;
+
+  // Quiet time after a step's traffic, longer than a low-speed packet's last byte and EOP, the
+  // turnaround time-out and a connect together
+  localparam int AFTER_TRAFFIC_CYCLES = 2500;
+
+  function automatic void echo_packets(bit echo);
+    phy_dn1.echo_packets = echo;
+    phy_dn2.echo_packets = echo;
+    phy_dn3.echo_packets = echo;
+  endfunction
+
+  function automatic longint own_cycles(int port);
+    case (port)
+      1: return phy_dn1.own_cycles;
+      2: return phy_dn2.own_cycles;
+      default: return phy_dn3.own_cycles;
+    endcase
+  endfunction
+
+  // Our own drive cycles so far, each stretch with the filter's cycles after it
+  function automatic longint own_time(int port);
+    case (port)
+      1: return phy_dn1.own_cycles + LINE_FILTER_CYCLES * phy_dn1.own_stretches;
+      2: return phy_dn2.own_cycles + LINE_FILTER_CYCLES * phy_dn2.own_stretches;
+      default: return phy_dn3.own_cycles + LINE_FILTER_CYCLES * phy_dn3.own_stretches;
+    endcase
+  endfunction
+
+  // Every read of connect while connect_logging is set, with its cycle and the port's own
+  // drive time up to then
+  bit connect_logging = 0;
+  longint connect_cycles[4][$];
+  longint connect_own[4][$];
+  bit connect_values[4][$];
+
+  task automatic log_connect();
+    for (int p = 1; p < 4; p++) begin
+      connect_cycles[p].delete();
+      connect_own[p].delete();
+      connect_values[p].delete();
+    end
+    while (connect_logging) begin
+      for (int p = 1; p < 4; p++) begin
+        bit [31:0] data;
+        read_register(port_status_address(p), data);
+        connect_cycles[p].push_back(core_cycle);
+        connect_own[p].push_back(own_time(p));
+        connect_values[p].push_back(data[0]);
+      end
+    end
+  endtask
+
+  function automatic void expect_logged_connect(int port, bit value, string what);
+    int wrong = 0;
+    longint first_wrong = 0;
+    longint start = connect_cycles[port].size() != 0 ? connect_cycles[port][0] : core_cycle;
+    for (int i = 0; i < connect_values[port].size(); i++)
+      if (connect_values[port][i] !== value) begin
+        if (wrong == 0)
+          first_wrong = connect_cycles[port][i] - start;
+        wrong++;
+      end
+    if (connect_values[port].size() == 0)
+      fail($sformatf("%s: PORT%0d_STATUS.connect never read", what, port));
+    else if (wrong != 0)
+      fail($sformatf("%s: PORT%0d_STATUS.connect read %b in %0d of %0d reads over %0d cycles, first at cycle %0d",
+                     what, port, !value, wrong, connect_values[port].size(), core_cycle - start, first_wrong));
+  endfunction
+
+  // The device on a port came or left at moved_cycle: connect keeps its old value up to then,
+  // takes the new one within CONNECT_CYCLES of the far end's line plus the margin, and keeps it
+  longint moved_cycle[4];
+  longint moved_own[4];
+
+  function automatic void expect_connect_move(int port, bit value, string what);
+    longint changed_at = -1;
+    longint far_end_at_change = 0;
+    int early = 0;
+    int late = 0;
+    int back = 0;
+    for (int i = 0; i < connect_values[port].size(); i++) begin
+      longint since = connect_cycles[port][i] - moved_cycle[port];
+      longint far_end = since - (connect_own[port][i] - moved_own[port]);
+      if (since < 0) begin
+        if (connect_values[port][i] === value)
+          early++;
+      end else if (connect_values[port][i] === value) begin
+        if (changed_at < 0) begin
+          changed_at = since;
+          far_end_at_change = far_end;
+        end
+      end else if (changed_at >= 0) begin
+        back++;
+      end else if (far_end > CONNECT_CYCLES + CONNECT_MARGIN_CYCLES) begin
+        late++;
+      end
+    end
+    if (early != 0)
+      fail($sformatf("%s: PORT%0d_STATUS.connect read %b in %0d reads before the device moved", what, port, value,
+                     early));
+    if (changed_at < 0)
+      fail($sformatf("%s: PORT%0d_STATUS.connect never read %b after the device moved", what, port, value));
+    else if (late != 0 || back != 0)
+      fail($sformatf("%s: PORT%0d_STATUS.connect read %b %0d cycles after the device moved (%0d of them not ours), %0d reads late, %0d reads back at %b",
+                     what, port, value, changed_at, far_end_at_change, late, back, !value));
+    else if (verbose)
+      note($sformatf("%s: PORT%0d_STATUS.connect read %b %0d cycles after the device moved, %0d of them not ours",
+                     what, port, value, changed_at, far_end_at_change));
+  endfunction
+
+  // Moves the device offset cycles after the block starts to send or drive on the port. At high
+  // speed the device is the PHY's idle line.
+  task automatic move_device(int port, int offset, bit attach);
+    longint own_before = own_cycles(port);
+    while (own_cycles(port) == own_before)
+      @(posedge core_clk);
+    wait_cycles(offset);
+    if (model.port_speed[port] == SPEED_HS)
+      set_idle_line(port, attach ? LS_J : LS_SE0);
+    else
+      attach_device(port, attach);
+    moved_cycle[port] = core_cycle;
+    moved_own[port] = own_time(port);
+  endtask
+
+  function automatic int payload_length(bit [1:0] speed, int port, int round);
+    int lengths[4] = '{48, 64, 32, 16};
+    if (speed == SPEED_LS)
+      return 8;
+    return lengths[(port + 2 * round) % 4];
+  endfunction
+
+  // Bulk start-splits on every TT, OUT with data or IN, and their full-speed or low-speed
+  // transactions to the end
+  task automatic splits_on_every_port(bit [1:0] speeds[4], bit [3:0] token_pid, bit [3:0] endp, int round);
+    tt_entry entries[4];
+    for (int n = 1; n < 4; n++)
+      if (token_pid == PID_IN)
+        start_split(n, ET_BULK, PID_IN, 7'(30 + n), endp, 0, no_bytes(), entries[n]);
+      else
+        start_split(n, ET_BULK, PID_OUT, 7'(30 + n), endp, PID_DATA0,
+                    pattern_bytes(payload_length(speeds[n], n, round), 40 + 4 * round + n), entries[n]);
+    for (int n = 1; n < 4; n++)
+      wait_entry(entries[n]);
+    wait_cycles(AFTER_TRAFFIC_CYCLES);
+  endtask
+
+  task automatic own_packets_no_connect();
+    bit [1:0] rotation[2] = '{SPEED_FS, SPEED_LS};
+    int hs_lengths[3] = '{200, 352, 512};
+    bit [1:0] speeds[4];
+    string what;
+    dev1.address = 7'd31;
+    dev2.address = 7'd32;
+    dev3.address = 7'd33;
+
+    // Splits to TTs whose device has left, each port at full and at low speed
+    for (int r = 0; r < 2; r++) begin
+      for (int p = 1; p < 4; p++)
+        speeds[p] = rotation[(p + r + 1) % 2];
+      for (int t = 0; t < 2; t++) begin
+        bit [3:0] token_pid = t == 0 ? PID_OUT : PID_IN;
+        what = $sformatf("%s start-splits, dn1 to dn3 %s, %s and %s without a device, packets seen on the line",
+                         t == 0 ? "OUT" : "IN", speed_name(speeds[1]), speed_name(speeds[2]), speed_name(speeds[3]));
+        if (t == 0)
+          empty_ports(speeds, what);
+        echo_drive(1);
+        echo_packets(1);
+        connect_logging = 1;
+        fork
+          log_connect();
+          begin
+            splits_on_every_port(speeds, token_pid, 4'(1 + t), r);
+            connect_logging = 0;
+          end
+        join
+        for (int p = 1; p < 4; p++)
+          expect_logged_connect(p, 1'b0, what);
+      end
+      echo_drive(0);
+      echo_packets(0);
+      clear_translators();
+    end
+
+    // Repeated high-speed packets on ports that were disabled, lost their device, and were
+    // enabled again
+    for (int p = 1; p < 4; p++) begin
+      configure_port(p, 1, SPEED_HS);
+      set_idle_line(p, LS_J);
+    end
+    wait_cycles(450);
+    for (int p = 1; p < 4; p++)
+      set_idle_line(p, LS_SE0);
+    watch_connect(3'b111, 60, "high-speed devices before they leave");
+    speeds = '{SPEED_HS, SPEED_HS, SPEED_HS, SPEED_HS};
+    what = "high-speed packets, dn1 to dn3 enabled again without a device, packets seen on the line";
+    empty_ports(speeds, what);
+    echo_drive(1);
+    echo_packets(1);
+    connect_logging = 1;
+    fork
+      log_connect();
+      begin
+        foreach (hs_lengths[i])
+          hs_out(7'd22, 4'd1, pattern_bytes(hs_lengths[i], 196 + i));
+        wait_all_done(AFTER_TRAFFIC_CYCLES);
+        connect_logging = 0;
+      end
+    join
+    for (int p = 1; p < 4; p++)
+      expect_logged_connect(p, 1'b0, what);
+
+    // A device that comes in the middle of such packets still connects. The ports are
+    // disabled and enabled again first, so that a connect kept from above does not count.
+    what = "high-speed packets, a device comes on dn1 to dn3 while they are sent";
+    empty_ports(speeds, what);
+    connect_logging = 1;
+    fork
+      log_connect();
+      move_device(1, 100, 1);
+      move_device(2, 1200, 1);
+      move_device(3, 2300, 1);
+      begin
+        repeat (4)
+          hs_out(7'd22, 4'd1, pattern_bytes(512, 199));
+        wait_all_done(AFTER_TRAFFIC_CYCLES);
+        connect_logging = 0;
+      end
+    join
+    for (int p = 1; p < 4; p++)
+      expect_connect_move(p, 1'b1, what);
+    for (int p = 1; p < 4; p++)
+      set_idle_line(p, LS_SE0);
+
+    // Full-speed and low-speed devices that come and go while their TT sends
+    speeds = '{SPEED_HS, SPEED_FS, SPEED_LS, SPEED_FS};
+    what = "OUT start-splits, a device comes on dn1 to dn3 at full, low and full speed while the TT sends";
+    empty_ports(speeds, what);
+
+    // A device that comes in mid-transaction has missed its token and stays silent. An answer
+    // would end with its own EOP, whose SE0 starts the count again.
+    dev1.answer(4'd3, PID_ACK, no_bytes(), 1);
+    dev2.answer(4'd3, PID_ACK, no_bytes(), 1);
+    dev3.answer(4'd3, PID_ACK, no_bytes(), 1);
+    connect_logging = 1;
+    fork
+      log_connect();
+      move_device(1, 150, 1);
+      move_device(2, 600, 1);
+      move_device(3, 1000, 1);
+      begin
+        splits_on_every_port(speeds, PID_OUT, 4'd3, 2);
+        connect_logging = 0;
+      end
+    join
+    for (int p = 1; p < 4; p++)
+      expect_connect_move(p, 1'b1, what);
+    what = "OUT start-splits, the device leaves dn1 to dn3 at full, low and full speed while the TT sends";
+    connect_logging = 1;
+    fork
+      log_connect();
+      move_device(1, 700, 0);
+      move_device(2, 300, 0);
+      move_device(3, 2000, 0);
+      begin
+        splits_on_every_port(speeds, PID_OUT, 4'd4, 3);
+        connect_logging = 0;
+      end
+    join
+    for (int p = 1; p < 4; p++)
+      expect_connect_move(p, 1'b0, what);
+    echo_drive(0);
+    echo_packets(0);
+    clear_translators();
+
+    // Back to high-speed operation
+    for (int p = 1; p < 4; p++)
+      attach_device(p, 1);
+    ports_to_hs();
+    hs_out(7'd22, 4'd1, pattern_bytes(40, 198));
   endtask
 
   // Microframe timer: interval extremes, a lost SOF, a babbling device
