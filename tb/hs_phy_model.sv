@@ -63,15 +63,45 @@ module hs_phy_model #(
   bit [1:0] fs_level = LS_J;
   int fs_hold = 0;
 
-  // Core cycles in which the block drives the line or sends on it, and the stretches of them
+  // Core cycles in which the block drives the line or sends on it
   longint own_cycles = 0;
-  longint own_stretches = 0;
-  bit own_now = 0;
 
-  function automatic void follow_transmit();
+  // Stretches of core cycles in which the block holds the port's connect count, as first and
+  // last cycle, merged where they touch
+  longint hold_first[$];
+  longint hold_last[$];
+
+  // Span of a TT packet (hub_repeater_tt specification, Port signalling). The TT may start up to
+  // one bit time and 9 cycles before the first strobe, and holds the count up to one bit time
+  // after the EOP when it expects no answer. We do not know whether an answer is expected, so
+  // the tail is taken after every packet.
+  localparam int TT_START_LEAD_BITS = 1;
+  localparam int TT_START_LEAD_CYCLES = 9;
+  localparam int TT_TAIL_BITS = 1;
+  bit fs_packet = 0;
+  int fs_tail = 0;
+
+  function automatic void hold(longint first, longint last);
+    while (hold_last.size() != 0 && hold_last[$] >= first - 1) begin
+      if (hold_first[$] < first)
+        first = hold_first[$];
+      if (hold_last[$] > last)
+        last = hold_last[$];
+      void'(hold_first.pop_back());
+      void'(hold_last.pop_back());
+    end
+    hold_first.push_back(first);
+    hold_last.push_back(last);
+  endfunction
+
+  function automatic void follow_transmit(longint cycle);
     int width;
     int bit_cycles = tx_speed === SPEED_LS ? 80 : 10;
+    bit tail_now = 0;
     if (tx_fs_valid === 1'b1) begin
+      if (!fs_packet)
+        hold(cycle - TT_START_LEAD_BITS * bit_cycles - TT_START_LEAD_CYCLES, cycle);
+      fs_packet = tx_fs_last !== 1'b1;
       width = tx_fs_last === 1'b1 && tx_fs_bits != 3'd0 ? int'(tx_fs_bits) : 8;
       for (int b = 0; b < width; b++)
         fs_levels.push_back(tx_fs_data[b] ? LS_J : LS_K);
@@ -87,14 +117,19 @@ module hs_phy_model #(
       fs_level = fs_levels.pop_front();
       fs_hold = bit_cycles;
     end
-    if (fs_hold > 0 || tx_valid === 1'b1 || tx_linestate !== DRIVE_RELEASE) begin
-      own_cycles++;
-      if (!own_now)
-        own_stretches++;
-      own_now = 1;
-    end else begin
-      own_now = 0;
+
+    // Tail after the EOP
+    if (fs_hold > 0) begin
+      fs_tail = TT_TAIL_BITS * bit_cycles;
+    end else if (fs_tail > 0) begin
+      fs_tail--;
+      tail_now = 1;
     end
+
+    if (fs_hold > 0 || tx_valid === 1'b1 || tx_linestate !== DRIVE_RELEASE)
+      own_cycles++;
+    if (fs_hold > 0 || tail_now || tx_valid === 1'b1 || tx_linestate !== DRIVE_RELEASE)
+      hold(cycle, cycle);
   endfunction
 
   task automatic send(hs_stream stream, int gap_cycles = 6);
@@ -183,7 +218,7 @@ module hs_phy_model #(
   real drive_times[$];
 
   function automatic void sample(longint cycle, real edge_ns);
-    follow_transmit();
+    follow_transmit(cycle);
     if (!monitor_enable)
       return;
     if (tx_valid === 1'b1) begin

@@ -894,8 +894,8 @@
   // must stay 0 through them. A device that comes or goes during them is still reported.
 
   // A connect or disconnect takes 300 cycles of the far end's line, which is not counted while
-  // we drive the port nor for the 16 cycles that the filter then takes. The margin covers the
-  // synchronizers.
+  // we drive the port (for a TT packet, over its whole span) nor for the 16 cycles that the
+  // filter then takes. The margin covers the synchronizers.
   localparam int CONNECT_CYCLES = 300;
   localparam int LINE_FILTER_CYCLES = 16;
   localparam int CONNECT_MARGIN_CYCLES = 100;
@@ -918,26 +918,44 @@
     endcase
   endfunction
 
-  // Our own drive cycles so far, each stretch with the filter's cycles after it
-  function automatic longint own_time(int port);
+  // Stretches in which the port's count holds
+  function automatic void hold_stretches(int port, output longint first[$], output longint last[$]);
     case (port)
-      1: return phy_dn1.own_cycles + LINE_FILTER_CYCLES * phy_dn1.own_stretches;
-      2: return phy_dn2.own_cycles + LINE_FILTER_CYCLES * phy_dn2.own_stretches;
-      default: return phy_dn3.own_cycles + LINE_FILTER_CYCLES * phy_dn3.own_stretches;
+      1: begin first = phy_dn1.hold_first; last = phy_dn1.hold_last; end
+      2: begin first = phy_dn2.hold_first; last = phy_dn2.hold_last; end
+      default: begin first = phy_dn3.hold_first; last = phy_dn3.hold_last; end
     endcase
   endfunction
 
-  // Every read of connect while connect_logging is set, with its cycle and the port's own
-  // drive time up to then
+  // Cycles from..to-1 in which the port's count holds: our stretches, each with the filter's
+  // cycles after it. A filter tail that runs into the next stretch is counted once.
+  function automatic longint held_cycles(ref longint first[$], ref longint last[$], input longint from,
+                                         input longint to);
+    longint covered = from;
+    longint held = 0;
+    int k;
+    k = last.size();
+    while (k > 0 && last[k - 1] + LINE_FILTER_CYCLES >= from)
+      k--;
+    for (; k < first.size() && first[k] < to; k++) begin
+      longint start = first[k] > covered ? first[k] : covered;
+      longint stop = last[k] + LINE_FILTER_CYCLES + 1 < to ? last[k] + LINE_FILTER_CYCLES + 1 : to;
+      if (stop > start) begin
+        held += stop - start;
+        covered = stop;
+      end
+    end
+    return held;
+  endfunction
+
+  // Every read of connect while connect_logging is set, with its cycle
   bit connect_logging = 0;
   longint connect_cycles[4][$];
-  longint connect_own[4][$];
   bit connect_values[4][$];
 
   task automatic log_connect();
     for (int p = 1; p < 4; p++) begin
       connect_cycles[p].delete();
-      connect_own[p].delete();
       connect_values[p].delete();
     end
     while (connect_logging) begin
@@ -945,7 +963,6 @@
         bit [31:0] data;
         read_register(port_status_address(p), data);
         connect_cycles[p].push_back(core_cycle);
-        connect_own[p].push_back(own_time(p));
         connect_values[p].push_back(data[0]);
       end
     end
@@ -971,17 +988,19 @@
   // The device on a port came or left at moved_cycle: connect keeps its old value up to then,
   // takes the new one within CONNECT_CYCLES of the far end's line plus the margin, and keeps it
   longint moved_cycle[4];
-  longint moved_own[4];
 
   function automatic void expect_connect_move(int port, bit value, string what);
+    longint first[$];
+    longint last[$];
     longint changed_at = -1;
     longint far_end_at_change = 0;
     int early = 0;
     int late = 0;
     int back = 0;
+    hold_stretches(port, first, last);
     for (int i = 0; i < connect_values[port].size(); i++) begin
       longint since = connect_cycles[port][i] - moved_cycle[port];
-      longint far_end = since - (connect_own[port][i] - moved_own[port]);
+      longint far_end = since - held_cycles(first, last, moved_cycle[port], connect_cycles[port][i]);
       if (since < 0) begin
         if (connect_values[port][i] === value)
           early++;
@@ -1021,7 +1040,6 @@
     else
       attach_device(port, attach);
     moved_cycle[port] = core_cycle;
-    moved_own[port] = own_time(port);
   endtask
 
   function automatic int payload_length(bit [1:0] speed, int port, int round);
