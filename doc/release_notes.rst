@@ -1,6 +1,50 @@
 Release notes
 =============
 
+After release 2.2
+-----------------
+
+The RTL after release 2.2 mends one more fault at its ports. It is laid out once (run
+release-2.3-dev, runs/release_2_3_dev.rst) but not signed off, so it is no release, and release 2.2
+below is the latest signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Fault in release 2.2
+     - RTL after release 2.2 (rule)
+     - Bench checks
+   * - The block's own packets on a port without a device were taken for a connect: a TT's packet
+       longer than 300 cycles (every low-speed packet, full-speed data packets of 16 bytes or more)
+       on an enabled port whose device had left, and a repeated high-speed packet on a port
+       re-enabled without a device, which then kept connect
+     - A TT's packet, from its start to the end of its EOP (one bit time later when no answer is
+       expected), and P_tx_valid drive the port as P_tx_linestate does. The connect count holds
+       over any drive and the 16 cycles after it, and then goes on (Specification, Port signalling)
+     - test=linestate (own_packets_no_connect, with a PHY model that shows our packets on
+       P_rx_linestate; 16 checks miss on release 2.2's RTL)
+
+On release 2.2's RTL the new case misses 16 checks and every other run passes. On the mended RTL
+all twelve runs pass. The connect of a device that comes or leaves while a TT is busy on its port
+is still taken, after 300 cycles of its own line. A high-speed port disabled while a packet is still
+being sent to it now loses connect 300 cycles after the filter has taken the line after the packet.
+
+What is open after release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The layout is not signed off. The ECO stage left net17991 with 10 loads against the fanout
+  limit of 8 (seven gates and three antenna diodes), and the recording and release runs were
+  stopped. A third split, tried on the routed database, moved the miss to 11 loads, and removing
+  diodes broke the antenna rule (run release-2.3-dev). The flow's own figures meet setup (+0.111
+  ns) and hold (+0.123 ns slow, +0.030 ns fast).
+* The bench reads connect about every 56 cycles a port. A low-speed device leaving while the TT
+  sends lost connect at the first read after 399 cycles of its own line, against the bench's
+  bound of 400 (300 and a margin of 100).
+* The device that connects during a TT's traffic in the bench does not answer, because its EOP
+  SE0 would clear the count by the rule. A device that answers in mid-traffic is not covered.
+* The open items of release 2.2 below stand, except the block's own packets, which this RTL mends.
+
 Release 2.2
 -----------
 

@@ -396,3 +396,14 @@ counted without ABC's buffers and tie cells.
      - 0
      - 0 (deck, with density), 0 (router)
      - 43,613 placed, 881,922 um2
+   * - `release-2.3-dev <release_2_3_dev.rst>`_
+     - 61f083b RTL, 7f7a953 views
+     - The connect mend's RTL, synthesis to views with release 2.2's flow; one net left over the
+       fanout limit by the ECO stage's antenna diodes (fanout17995/X, 10 against 8), so the
+       recording run and a release run were stopped and no sign-off ran
+     - +0.111 (func, flow's figure)
+     - 0
+     - +0.123 slow, +0.030 fast (func, flow's figures)
+     - 0
+     - not run (deck), 0 (router)
+     - not counted

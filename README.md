@@ -25,6 +25,18 @@ none of the layout stages' inputs. The layout and every text view equal those of
 build, run release-2.2-dev ([runs/release_2_2_dev.rst](runs/release_2_2_dev.rst)). Later commits
 change documents and run records only.
 
+**After release 2.2, not released.** The RTL now counts the block's own packets on a port as drive,
+so a TT's packet or a repeated high-speed packet on a port without a device no longer sets
+PORTn_STATUS.connect, and the connect count holds over our drive rather than starting again
+(specification, Port signalling). The bench case own_packets_no_connect in test=linestate misses 16
+checks on release 2.2's RTL and passes on this RTL, with all twelve runs. The RTL was laid out once
+(run release-2.3-dev, [runs/release_2_3_dev.rst](runs/release_2_3_dev.rst)): the flow's figures meet
+setup (+0.111 ns) and hold (+0.123 ns slow, +0.030 ns fast), but the ECO stage left one net over
+the fanout limit of 8 (10 loads, three of them antenna diodes), so no sign-off ran on it and it is
+no release. handoff/ holds that layout's text views. `make signoff` has not run at this commit, and
+sign-off's electrical check judges the fanout limit that the net breaks. Release 2.2 is still built by `make signoff` at
+836b3dc.
+
 | Release | Commit | What it is | How to build it |
 |---|---|---|---|
 | 2.2 | 836b3dc | Two faults of release 2.1 mended at the ports (SPLIT window after a lost periodic token, connect taken from the block's own drive), laid out whole | `make signoff` at 836b3dc |
@@ -51,8 +63,7 @@ The picture is the final layout of run release-2.0-dev, cells only, with the spa
 highlighted (`make spare-picture`). Release 2.2 places the same 32 groups at the same sites.
 
 Open, and listed in the release notes: func setup at +0.051 ns, down from release 2.1's +0.099 ns,
-on a receive input behind its hold cells; the block's own full-speed and repeated packets, which
-are not counted as drive for connect; the APB reset mend of release 2.1, which no simulation can
+on a receive input behind its hold cells; the APB reset mend of release 2.1, which no simulation can
 show and sign-off's crossing check does not judge; six surviving mutants of sign-off's count, with
 reasons but no new test; the receive trees above the planned 0.9 ns; no memory test of the SRAMs
 through the block; and the limitations that the specification lists.
