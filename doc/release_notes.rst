@@ -36,7 +36,7 @@ What is open after release 2.2
 * The layout is not signed off. The ECO stage left net17991 with 10 loads against the fanout
   limit of 8 (seven gates and three antenna diodes), and the recording and release runs were
   stopped. A third split, tried on the routed database, moved the miss to 11 loads, and removing
-  diodes broke the antenna rule (run release-2.3-dev). The flow's own figures meet setup (+0.111
+  diodes broke the antenna rule, also with layer jumpers in their place (run release-2.3-dev). The flow's own figures meet setup (+0.111
   ns) and hold (+0.123 ns slow, +0.030 ns fast).
 * The bench reads connect about every 56 cycles a port. A low-speed device leaving while the TT
   sends lost connect at the first read after 399 cycles of its own line, against the bench's

@@ -70,8 +70,9 @@ repair adds to it count as loads. A third step was tried on the routed database:
 net's loads farthest from the driver went to a new buf_2 among them. The antenna repair then put 5
 diodes on the driver's side, which ended at 11 loads, with setup +0.110 ns and hold +0.123 and
 +0.030 ns. Removing 3 of those diodes and routing the net again, in a session outside the flow,
-left the net with a cumulative antenna ratio of 438 on _64538_/A0 against the rule's 200. Both
-tries were dropped, and the ECO stage is release 2.2's. A mend needs the net's long wire split
+left the net with a cumulative antenna ratio of 438 on _64538_/A0 against the rule's 200. Removing
+all five and repairing with layer jumpers alone (repair_antennas -jumper_only, then detailed route)
+left the same net over the rule. These tries were dropped, and the ECO stage is release 2.2's. A mend needs the net's long wire split
 near the gates that break the antenna rule, or the diodes on the far side of a buffer, and has not
 been written.
 
