@@ -78,6 +78,9 @@ rule "repair buffers: slew, capacitance, fanout (fanout, wire, ...)" {^(fanout|w
 rule "repair buffers: setup (rebuffer, split)" {^(rebuffer|split)[0-9]+$} $buffers
 rule "repair: setup clones (clone)" {^clone[0-9]+$} $gates
 rule "repair buffers: ECO stage, long wires into setup misses (eco_setup_buffer_)" {^eco_setup_buffer_[0-9]+$} $buffers
+# The ECO stage names a group's buffer eco_split_ROUND_NET_GROUP and a driver's eco_split_ROUND_NET_driver, and
+# insert_buffer appends the next instance number to either.
+rule "repair buffers: ECO stage, nets over an electrical limit (eco_split_)" {^eco_split_[0-9]+_[0-9]+_(driver)?[0-9]+$} $buffers
 
 # Antenna diodes
 # sram_diode_ names the diodes that the route stage placed beside the SRAM pins, ANTENNA_ those of repair_antennas.
