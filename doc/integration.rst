@@ -688,6 +688,25 @@ What the chip must provide
 * A diode or an antenna check of its own on every wire that ends at a block input pin.
 * The density check of the whole chip, with the block's own fill in it (see Fill).
 
+Release 2.3
+-----------
+
+Release 2.3 is a new layout of the block, built whole from synthesis of RTL that mends one more
+fault at the ports: the block's own packets on a port (a TT's packet, and a repeated high-speed
+packet while P_tx_valid is held) are counted as drive, so they can no longer set
+PORTn_STATUS.connect on a port without a device (specification, section Port signalling). Ports,
+pins, pin order, outline, LEF footprint, clocks, modes, constraints, port budgets and limits are
+those of release 2.2; the abstract LEF and the pin map are byte for byte the same. The Liberty
+views and the scan chain description differ from release 2.2's, and the SDC for each mode names
+other registers as the port budgets' reference pins (the budgets are the same), so the chip
+reads release 2.3's views (listed with their sums in the release notes), and scan patterns made for
+release 2.2 or earlier must be generated again from release 2.3's scan chain description. The chains
+keep their lengths (840 flops in chains 0 and 1, 839 in chains 2 to 7, 17 lockup latches). Release
+2.3's sign-off figures (run release-8): func setup +0.088 ns and hold +0.030 ns at the fast corner;
+shift setup +3.190 ns; scan_en tree at most 6.345 ns at the slow corner, a margin of 10.602 ns
+against the tester's 20 ns; static IR drop 0.768 mV; 0 DRC markers with the density rules; 92,707
+filler cells. Figures elsewhere in this document that name a run of release 2.2 are release 2.2's.
+
 Release 2.2
 -----------
 

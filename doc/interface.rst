@@ -6,10 +6,10 @@ The PHY ports carry the prefix up\_ for the upstream port (port 0) and dn1\_ to 
 downstream ports (ports 1 to 3). Below, P stands for any of up, dn1, dn2 and dn3, and N for 1 to 3.
 Vectors indexed by port, such as HUB_EVENT.resume_seen, use this numbering. The design behind these
 ports is in `Specification <specification.rst>`_. This document describes the RTL as it stands,
-which has the ports and registers of releases 1.1 to 2.2. It differs from release 2.2 only in
-PORTn_STATUS.connect, whose count also holds over the block's own packets on the port and goes on
-after a drive rather than starting again (Specification, Port signalling). That RTL is laid out but
-not yet signed off, and is no release (Release notes). Release 2.2 differs from
+which is release 2.3's and has the ports and registers of releases 1.1 to 2.3. Release 2.3 differs
+from release 2.2 only in PORTn_STATUS.connect, whose count also holds over the block's own packets
+on the port and goes on after a drive rather than starting again (Specification, Port signalling;
+Release notes). Release 2.2 differs from
 release 2.1 in PORTn_STATUS.connect, which it does not judge while P_tx_linestate drives the port,
 and in the SPLIT window, which closes 55 cycles after the SPLIT's end instead of 128 (Specification,
 Decoder and encoder). Release 2.1 differs from release 2.0 by the nine mends that the `Release notes

@@ -1,19 +1,28 @@
 Release notes
 =============
 
-After release 2.2
------------------
+Release 2.3
+-----------
 
-The RTL after release 2.2 mends one more fault at its ports. It is laid out once (run
-release-2.3-dev, runs/release_2_3_dev.rst) but not signed off, so it is no release, and release 2.2
-below is the latest signed-off layout.
+Release 2.3 of hub_repeater_tt mends one more fault of release 2.2 at its ports and is laid out
+whole from synthesis. Pins, pin order, outline, clocks, modes, constraints and limits are release
+2.2's, and the footprint check finds the abstract LEF and the pin map equal to release 1.1's. In run
+release-8 (runs/release_8.rst) the layout was built in a build folder that began empty, every one of
+our scripts and its fault case passed on it (make cell-classes once a class for the ECO stage's new
+buffers was added), and ``signoff run --release`` gave SIGNOFF PASS with
+the release bars (32 checks, faults 13 of 13, rebuilt 11 of 11, record 23 of 23, electrical 19 of 19, DRC with the kit's density rules), with nothing pending. ``make signoff`` did not run as one command
+there: our scripts ran beside the recording run, and the release run followed once runs/signoff.csv
+was committed at 7dbdf48. Later commits change documents and run records only.
+
+What changed at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
    * - Fault in release 2.2
-     - RTL after release 2.2 (rule)
+     - Release 2.3 (rule)
      - Bench checks
    * - The block's own packets on a port without a device were taken for a connect: a TT's packet
        longer than 300 cycles (every low-speed packet, full-speed data packets of 16 bytes or more)
@@ -25,25 +34,71 @@ below is the latest signed-off layout.
      - test=linestate (own_packets_no_connect, with a PHY model that shows our packets on
        P_rx_linestate; 16 checks miss on release 2.2's RTL)
 
-On release 2.2's RTL the new case misses 16 checks and every other run passes. On the mended RTL
+On release 2.2's RTL the new case misses 16 checks and every other run passes. On release 2.3's RTL
 all twelve runs pass. The connect of a device that comes or leaves while a TT is busy on its port
 is still taken, after 300 cycles of its own line. A high-speed port disabled while a packet is still
-being sent to it now loses connect 300 cycles after the filter has taken the line after the packet.
+being sent to it loses connect 300 cycles after the filter has taken the line after the packet.
 
-What is open after release 2.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What changed in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The layout is not signed off. The ECO stage left net17991 with 10 loads against the fanout
-  limit of 8 (seven gates and three antenna diodes), and the recording and release runs were
-  stopped. A third split, tried on the routed database, moved the miss to 11 loads, and removing
-  diodes broke the antenna rule, also with layer jumpers in their place (run release-2.3-dev). The flow's own figures meet setup (+0.111
-  ns) and hold (+0.123 ns slow, +0.030 ns fast).
+The ECO stage on the routed database reroutes the nets of the cells that its repair adds or resizes,
+and those nets had no parasitics in its session, so their slew, capacitance and fanout went
+unjudged. After its repair and antenna rounds the stage now writes the database, extracts it in a
+session of its own and reads the parasitics back. Each net over the slew, capacitance or fanout limit
+at either corner is then mended: a net with more than Liberty's fanout limit of 8 loads has them
+split by place into groups of at most four pins, each diode going with its nearest gate and each
+group behind a buf_2 at its centre, and a weaker driving buffer is raised to buf_4 (another driver
+gets a buf_4 beside it). The nets are rerouted and repaired for antennas, and the check repeats, at
+most three times. On release 2.3's layout 3 nets were over a limit after the repair, 1 after the
+first round (a diode from the antenna repair took another net to 9 loads) and 0 after the second:
+nine buf_2, one buf_4 and three buffers raised to buf_4. make cell-classes has a class for these
+buffers (``eco_split_``).
+
+What is open
+~~~~~~~~~~~~
+
+* Sign-off's mutant check has a survivor that release 2.2's draw did not have: TT3's
+  'periodic && !split_sc' stuck at 0 in the logic of u_tt3.u_hs_side.data_length
+  (rtl/tt_hs_side.v). Control mutants caught fell to 80% (16 of 20) from 85%, against the bar of
+  70%. It has no new test and has not been analysed.
+* Fast hold is +0.030 ns in both modes, against +0.041 ns in release 2.2.
 * The bench reads connect about every 56 cycles a port. A low-speed device leaving while the TT
   sends lost connect at the first read after 399 cycles of its own line, against the bench's
   bound of 400 (300 and a margin of 100).
 * The device that connects during a TT's traffic in the bench does not answer, because its EOP
   SE0 would clear the count by the rule. A device that answers in mid-traffic is not covered.
-* The open items of release 2.2 below stand, except the block's own packets, which this RTL mends.
+* The open items of release 2.2 below stand, except the block's own packets, which this release
+  mends, and func setup, which is +0.088 ns.
+
+The hand-off set of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the set into build/views, and ``make handoff`` copies the small text views
+into handoff/. The LEF and the pin map are byte for byte release 1.1's. The sums are from the
+manifest of run release-8. The GDS and SPEF files carry the time of their writing, so another build
+gives other sums for them.
+
+.. code-block:: text
+
+   file                                   bytes  SHA-256
+   hub_repeater_tt.gds                 81,008,364  d3030ed0d74235d99373f21deda5e3ef30eb73b5a4d68abf7dbda792a7ab2ab5
+   hub_repeater_tt.v                    6,059,195  3db69791d6c30066cbb5e7fb921a98ab87e8f9e1e8d07990c4cced18e475da3a
+   hub_repeater_tt_physical.v          12,796,723  0f916bdc6a239de195be3d46c3735965eafa1efb980b27ca1bc8068d038e181b
+   hub_repeater_tt.lef                     41,329  d635f8cbfee7c34be06e711b5cee4212fb83e7c76784c35300dfc02e7c7a0dbc
+   hub_repeater_tt_func_slow.lib          184,901  54a445997203064ae10b60781550ddda3d7113ea4e82a0708b086aacbe23edb1
+   hub_repeater_tt_func_typ.lib           184,897  1e3326e63a04a9be1e7e081b3d2b93ba2e94699ed5c68944817dc52e08e3902d
+   hub_repeater_tt_func_fast.lib          184,901  7ce1d84f35ddb6d33bf14f68231ac9a00521247f8eda916413daad2d3934d8cd
+   hub_repeater_tt_shift_slow.lib         180,397  d721fdaa8c1b8b375db599c59ba534d49cb7a6a627a007e737e659da2ee4a4f9
+   hub_repeater_tt_shift_typ.lib          180,393  46c47d2d4d4cd2ddff2b5cc9d05a312deb4d24f8a7863f34956564e11a1bb181
+   hub_repeater_tt_shift_fast.lib         180,400  71cbd7515fc8787a7ae3fad0ea93603e621ba0129257a3d996653527f30d9126
+   hub_repeater_tt_func.sdc               107,743  1d249dcce9d2aca6ac1d320eacdfe735ae61d6fa9a52898a93f32bfe77f252d1
+   hub_repeater_tt_shift.sdc               86,348  0f60fba99efc35f68130e2f7ecf3f2a9cb07b23c526b85ea5ddf324cdae84958
+   hub_repeater_tt_scan.def               491,023  3b631a2400d506bf61a75f6050e3785557b4222a49b11f6cde3a3004866cabcb
+   hub_repeater_tt_pins.csv                12,170  4012df4b7aeb2ff57bf2a73e55aa5bc93e9f45f764738ad940452fbb4dff4305
+   hub_repeater_tt_slow.spef           51,684,252  e92258c93c01ed4c062dd0ae719603718f2fe7ab51f68c765ade2b2f19bb13cb
+   hub_repeater_tt_typ.spef            51,684,251  d8ff4dc5cd088d98aef7fe839e8e0af5629b9e0e97d86f4fb01bcbf72bcc3aec
+   hub_repeater_tt_fast.spef           51,684,252  2df3507063376000fe924074b7a957c86d5122c2a74549b8992ddc04901da49d
 
 Release 2.2
 -----------

@@ -1665,8 +1665,10 @@ checks that every chain runs from scan_in to scan_out, that no chain ends on a s
 first stage and that every lockup latch drives only scan inputs.
 
 Releases 1.0 and 1.1 are built and signed off by ``make signoff`` at commit fbc29b2, release 2.0 at
-commit 9c4fcbf, release 2.1 at commit fd4ecd1 and release 2.2 at commit 836b3dc. Release 2.2 is built whole from rtl/, as releases
-2.0 and 2.1 were. The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk
+commit 9c4fcbf, release 2.1 at commit fd4ecd1, release 2.2 at commit 836b3dc and release 2.3 at
+commit 7dbdf48. Release 2.3 is built whole from rtl/, as releases 2.0 to 2.2 were. Figures in this
+document that name a run of release 2.2 (release-2.2-dev, release-7) are release 2.2's; release
+2.3's sign-off figures are in the README and the release notes (run release-8). The functional ECO round on a released routed database (mk/eco.mk, mk/eco_stage.mk
 and the scripts in eco/) stays in the tree outside the build and CI. It runs at commit 4fe72ff on
 release 2.0's database, where ``make eco-frozen-cases`` also checks the generator of the frozen
 check's exceptions on release 1.1's configuration (tests/cases/eco_frozen_config.toml).

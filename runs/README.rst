@@ -407,3 +407,16 @@ counted without ABC's buffers and tie cells.
      - 0
      - not run (deck), 0 (router)
      - not counted
+   * - `release-8 <release_8.rst>`_
+     - 61f083b RTL, a7e019a ECO stage, 7dbdf48
+     - Release 2.3: the connect mend's RTL laid out from synthesis in a build begun empty, the ECO
+       stage taking 3 nets over an electrical limit to 0; recording run SIGNOFF PASS, our scripts
+       all passing beside it, then ``signoff run --release``:
+       SIGNOFF PASS with the release bars (32 checks, faults 13 of 13, record 23 of 23, density
+       rules in drc)
+     - +0.088 (func), +3.190 (shift)
+     - 0
+     - +0.123 slow, +0.065 typ, +0.030 fast (func); +0.030 fast (shift)
+     - 0
+     - 0 (deck, with density), 0 (router)
+     - 43,800 placed, 880,986 um2

@@ -72,9 +72,9 @@ diodes on the driver's side, which ended at 11 loads, with setup +0.110 ns and h
 +0.030 ns. Removing 3 of those diodes and routing the net again, in a session outside the flow,
 left the net with a cumulative antenna ratio of 438 on _64538_/A0 against the rule's 200. Removing
 all five and repairing with layer jumpers alone (repair_antennas -jumper_only, then detailed route)
-left the same net over the rule. These tries were dropped, and the ECO stage is release 2.2's. A mend needs the net's long wire split
-near the gates that break the antenna rule, or the diodes on the far side of a buffer, and has not
-been written.
+left the same net over the rule. These tries were dropped, and the ECO stage is release 2.2's. The ECO stage's mend, which extracts the
+rerouted nets again and splits such a net behind buffers near its loads, is in run release-8
+(runs/release_8.rst).
 
 The bench
 ---------
