@@ -58,7 +58,8 @@ database.
 ![Spare cell groups](doc/images/spares.png)
 
 The picture is the final layout of run release-2.0-dev, cells only, with the spare groups
-highlighted (`make spare-picture`). Release 2.3 places the same 32 groups at the same sites.
+highlighted (`make spare-picture`). Release 2.3 places 32 groups of 25 by the same flow step, and
+make spare-report passes on them; whether every site equals release 2.0's was not compared.
 
 Open, and listed in the release notes: a new surviving mutant in sign-off's count (TT3's periodic
 data length, 80% of control mutants caught against 85% in release 2.2), with no new test; the six
